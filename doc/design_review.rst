@@ -1,0 +1,224 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work by reviewers who had
+only the requirements and the plan, and a second time later on the same terms.
+Each finding below was worked through a concrete case. The plan and the
+specification carry every fix, and the last column names the bench case
+(``CASE`` lines of ``tb/mvp_tb.sv``, run with ``+test=NAME``) or the layout run
+that covers it.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A1, B1 and Col all (12, -4) ref 0. HEVC AMVP keeps [A1, Col] and
+       ``mvp_idx`` 1 selects (12, -4); a prune of all pairs drops Col and
+       selects (0, 0). AV1 must add a duplicate's weight instead of dropping it.
+     - high
+     - ``PRUNE`` compares only the pairs of a program-loaded pair mask, and has
+       a weight-accumulate mode.
+     - ``hevc``: ``o1_amvp_uniform``, ``o1_merge_uniform``; ``av1``:
+       ``o1_av1_duplicates``
+   * - O2
+     - In a 16x16 quad of 8x8 PUs a, b, c, d, PU d needs a's unit (1, 1), but b
+       and c have overwritten the left-column and above-row entries.
+     - high
+     - Above-left store indexed by ``x - y``, seeded at CTU start and written
+       by every PU.
+     - ``hevc``: ``o2_quadtree_b2``
+   * - O3
+     - ``PRUNE`` of PU b issues at t and ``GATHER`` of PU c at t + 1 because
+       units and memories are free; c reads column 2 before b's MV is stored.
+       Likewise ``SCALE V0`` one cycle after ``GATHER V0``.
+     - high
+     - Pending bits for each vector register and for the neighbour write-back,
+       checked at issue.
+     - ``hevc``: ``o3_zorder_chain``; ``hazards``: ``o3_raw_gather_scale``
+   * - O4
+     - An AV1 block on the superblock's top row scans rows -3 and -5 of the
+       superblock row above, which no store holds; 128x128 superblocks need 32
+       left-column entries.
+     - high
+     - Outer rows of the superblock row above in scratch at 8x8 granularity,
+       saved and loaded over AXI4 per superblock; a 32-entry left column. Outer
+       rows inside a superblock and outer columns are not kept (a listed
+       deviation).
+     - ``av1``: ``o4_outer_rows``
+   * - O5
+     - A 16x16 PU reads B2 at ``x4 - 1`` and B1 at ``x4 + 3``, one bank under a
+       ``c mod 4`` map; AVC's B and C collide likewise; the collocated centre
+       and bottom-right entries are two reads of one half.
+     - medium
+     - B2 and D come from the above-left store, columns map to banks as
+       ``(c + c div 4) mod 4``, and the two collocated reads take consecutive
+       cycles.
+     - ``workload``: ``STATUS`` bit 5 stays 0; ``hazards``: ``o5_bank_conflict``
+       (a conflicting gather sets it)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset with 10 R beats and 12 W beats owed: dropping WVALID before
+       WLAST and forgetting the bursts makes the next read take the old beats.
+     - high
+     - The AXI4 manager drains on a core reset alone, and its transaction state
+       is reset only at power-on.
+     - ``axi``: ``l1_reset_mid_burst``
+   * - L2
+     - At power-on the divider is held, so ``clk_lite`` has no edges and the
+       Lite handshake outputs keep their power-up values.
+     - high
+     - Both resets synchronized on ``clk``; the five Lite handshake outputs
+       gated by ``lite_live``.
+     - ``power_on``: ``l2_lite_outputs_low``
+   * - L3
+     - ``ed_ready`` loaded at the second edge after the reset pin falls is
+       still 1 when the domain enters reset, so a record is taken and lost.
+     - medium
+     - Port handshake registers take their reset from the synchronizer's first
+       stage; transfers in the two cycles after the pin falls are in flight.
+     - ``reset_core``: ``l3_ready_drops``
+   * - L4
+     - td = 0 has no reciprocal; HEVC and AVC round and clip differently;
+       HEVC's MVD add wraps (32,000 + 1,000 gives -32,536) where AVC clips.
+     - medium
+     - ``SCALE`` and ``MVDADD`` carry a standard field that selects rounding,
+       ranges, td = 0, long-term, and wrap or clip.
+     - ``avc``: ``l4_scale_limits``, ``l4_mvd_limits``
+   * - L5
+     - Holding AWREADY low for a microcode write while running blocks the
+       host's next write, the one that would stop the sequencer.
+     - medium
+     - Such a write completes at once with SLVERR and changes nothing.
+     - ``program``: ``l5_write_while_running``
+   * - L6
+     - Both resets released together: the core leaves reset before the first
+       ``clk_lite`` edge resets the Lite registers, and could sample an unknown
+       run bit.
+     - medium
+     - Every Lite-to-core control is held at its reset value while the
+       stretched Lite reset lasts; the core starts only on a later run write.
+     - ``power_on``: ``l6_no_start_before_run``
+   * - L7
+     - A microcode write during a core reset: the fourth piece completes the
+       word, the core-side write is lost, and BRESP says OKAY.
+     - medium
+     - Writes to the microcode window are not accepted while the core is in
+       reset, and get SLVERR while the sequencer runs.
+     - ``program``: ``l7_reset_mid_load``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Both microcode macros in R0 side by side put the east macro's pins
+       against the west macro's back, 41 um from any register site.
+     - high
+     - West macro MY, east macro R0, facing one 20 to 25 um channel with the
+       next-address logic and capture registers.
+     - floorplan check and picture in ``runs/``; the placed branch-loop path
+   * - B2
+     - Four 35 um above-row pairs take 155 to 170 um, more than the 111 um west
+       of centre.
+     - high
+     - The north band spans x from 0 to about 160 um; the microcode, sequencer
+       and list group moves to the south-east.
+     - floorplan check and picture in ``runs/``
+   * - B3
+     - 370 um from the south-west pin, an RVT tree gives about 390 ps of
+       insertion against 350; 130 ``mc_`` registers 80 ps late move the port
+       mean and fail the port window.
+     - high
+     - LVT clock buffers on M5 to M7 with the layer's RC, latency budgets per
+       segment, ``mc_`` pins on the southern two thirds of the east edge, all
+       port registers within 50 ps of their mean.
+     - the first clock tree run (insertion, skew and port-window scripts)
+   * - B4
+     - With one feed point per bump, the 2.6 W/mm2 over the macro rows gives
+       more than 3% drop.
+     - medium
+     - Bumps on a 40 um pitch per rail, each modelled as the M9 strap segments
+       under a 16 um pad, and a grid derived from the 3% budget.
+     - sign-off's IR check on the first routed layout
+   * - B5
+     - A cell ceiling of 100,000 admits twice the planned size.
+     - medium
+     - Not changed: the ceiling allows for synthesis settings, and the size is
+       held near 50,000 by choosing ``LANES`` at the first synthesis. The
+       estimate at ``LANES`` = 8 rises to 56,000 for the vector registers.
+     - the first synthesis record in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A three-cycle ``SCALE`` into V1, then a one-cycle ``MVDADD`` into V1 in
+       the next word: without a destination check the older result lands last.
+     - high
+     - Issue also waits for pending destinations, and two slots of one word
+       with one destination are a word error.
+     - ``hazards``: ``r1_waw``, ``r1_word_error``
+   * - R2
+     - An AXI4-Lite reset alone returns the bases to zero while the core runs,
+       so the next write-back goes to address 0.
+     - high
+     - The start command copies the configuration into core registers, and
+       the program uses only the copies.
+     - ``reset_lite``: ``r2_config_kept``
+   * - R3
+     - The first PU of a CTU needs the unit at ``(X0 - 1, -1)``, but the CTU to
+       the left has already overwritten that above-row column.
+     - high
+     - ``SEED`` saves column ``X0 + S - 1`` in a corner register before the CTU
+       overwrites it; the next CTU seeds its corner from it.
+     - ``hevc``: ``r3_ctu_corner``
+   * - R4
+     - An AV1 16x16 block at column 4 scans columns 4 to 7 and 8: two fall in
+       one bank, and one read per bank per PU loses candidates.
+     - medium
+     - One read per bank per ``GATHER``; AV1 programs issue several gathers.
+     - ``av1``: ``r4_multi_gather``
+   * - R5
+     - AV1 sorts the stack by weight; compaction keeps lane order, so index 0
+       picks the lighter candidate.
+     - medium
+     - ``SORT``, a stable sort by weight over a lane range, in the list unit.
+     - ``av1``: ``r5_sort_weight``

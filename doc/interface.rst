@@ -1,0 +1,921 @@
+Eglantine-MVP interface
+=======================
+
+Eglantine-MVP takes per-PU syntax records from the entropy decoder, runs a
+microprogram that builds and prunes a candidate list from the spatial and
+temporal neighbours, and sends the final motion vectors to motion compensation.
+This document gives everything that is seen at the ports and in the
+programmer-visible state: port protocols, record and result formats, the
+control and status registers, the microword and the vector operations, the
+neighbour stores, and the outcome wherever two requests meet on one resource.
+The testbench and the reference model are written from it.
+
+All vectors are two's complement unless a field says otherwise. Bit ranges are
+written high to low. A 4x4 block of pixels is a *unit*. Coordinates of units
+inside the current CTU (or AV1 superblock) are *local* and written ``x``,
+``y``; ``X0`` is the CTU's first column in the tile, counted in units.
+
+Ports
+-----
+
+All ports but ``s_axil_*`` are timed on ``clk``. ``s_axil_*`` is timed on
+``clk_lite``, which the block makes by dividing ``clk`` by two (see Clocks and
+resets). Every input is captured by a register and every output comes from one,
+except the five AXI4-Lite handshake outputs, which are ANDed with the ``clk``
+register ``lite_live``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 850 MHz (1176 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to the pin, synchronized inside
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - AXI4-Lite domain reset, active low, synchronized inside on ``clk``
+   * - ``lite_phase``
+     - out
+     - 1
+     - High in the ``clk`` cycle that ends with a rising edge of ``clk_lite``
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - 17
+     - Scan shift enable and eight chains. ``scan_en`` is 0 in functional use.
+   * - ``ed_valid``, ``ed_ready``, ``ed_data[63:0]``
+     - in, out, in
+     - 66
+     - Record beats from the entropy decoder
+   * - ``mc_valid``, ``mc_ready``, ``mc_data[127:0]``
+     - out, in, out
+     - 130
+     - Results to motion compensation
+   * - ``m_axi_*``
+     - 
+     - 392
+     - AXI4 manager, 128-bit data, 32-bit address, no ID, all five channels
+   * - ``s_axil_*``
+     - 
+     - 116
+     - AXI4-Lite subordinate, 32-bit data, 14-bit address
+
+The AXI4 manager drives ``AxSIZE`` = 3'b100 (16 bytes), ``AxBURST`` = INCR,
+``AxCACHE`` = 4'b0011 and ``AxPROT`` = 3'b000 on every request, and ``AxLEN`` =
+15 (16 beats). Addresses are multiples of 256 bytes. It has at most one read
+burst and one write burst outstanding, and sends the W beats of a burst only
+after its AW handshake. ``WSTRB`` is all ones except while draining after a
+core reset (see Resets).
+
+``ed_`` and ``mc_`` are valid/ready ports: a beat moves in a cycle where both
+are high, ``valid`` never waits for ``ready``, and a beat that is offered is
+held until it moves. ``ed_ready`` and ``mc_valid`` do not depend
+combinationally on any input.
+
+Records
+-------
+
+Every record is two 64-bit beats on ``ed_data``: the header beat, then the
+payload beat. The record FIFO holds four records. The type is in
+``header[63:60]``. The sequencer takes a record with ``RECV``.
+
+PU record (type 1)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - header[59:55]
+     - ``x``
+     - Local column of the PU's top-left unit (0 to 31)
+   * - header[54:50]
+     - ``y``
+     - Local row of the PU's top-left unit (0 to 31)
+   * - header[49:45]
+     - ``w_m1``
+     - Width in units minus one
+   * - header[44:40]
+     - ``h_m1``
+     - Height in units minus one
+   * - header[39]
+     - ``merge``
+     - Merge (or skip, or AVC direct) PU
+   * - header[38:36]
+     - ``merge_idx``
+     - Merge candidate index
+   * - header[35]
+     - ``mvp0``
+     - MV predictor index for list 0
+   * - header[34]
+     - ``mvp1``
+     - MV predictor index for list 1
+   * - header[33]
+     - ``use0``
+     - List 0 is used (AMVP)
+   * - header[32]
+     - ``use1``
+     - List 1 is used (AMVP)
+   * - header[31:28]
+     - ``ref0``
+     - Reference index, list 0 (AMVP)
+   * - header[27:24]
+     - ``ref1``
+     - Reference index, list 1 (AMVP)
+   * - header[23]
+     - ``intra``
+     - Intra PU. Its units are stored as unavailable.
+   * - header[22:0]
+     - 
+     - Zero
+   * - payload[15:0], [31:16]
+     - ``mvd0_x``, ``mvd0_y``
+     - MV difference, list 0
+   * - payload[47:32], [63:48]
+     - ``mvd1_x``, ``mvd1_y``
+     - MV difference, list 1
+
+A PU must lie inside its CTU: ``x + w_m1`` and ``y + h_m1`` are less than the
+CTU size in units.
+
+CTU record (type 2)
+~~~~~~~~~~~~~~~~~~~
+
+Sent before the first PU of each CTU or superblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - header[59:50]
+     - ``X0``
+     - First column of the CTU in the tile, in units (a multiple of the CTU size)
+   * - header[49:40]
+     - ``ctu_row``
+     - CTU row in the tile. Row 0 has no row above.
+   * - header[39]
+     - ``fill``
+     - Program flag: start a collocated fill
+   * - header[38]
+     - ``swap``
+     - Program flag: swap the collocated halves
+   * - header[37]
+     - ``flush``
+     - Program flag: write back the previous CTU's compressed MVs
+   * - header[36]
+     - ``row_load``
+     - Program flag: load the AV1 outer rows for this superblock
+   * - header[35]
+     - ``row_save``
+     - Program flag: save the previous superblock's outer rows
+   * - header[34:0]
+     - 
+     - Zero
+   * - payload[15:0]
+     - ``row_index``
+     - Outer-row slot for ``ROWLOAD`` and ``ROWSAVE``
+   * - payload[31:16]
+     - ``fill_index``
+     - Collocated block for ``COLFILL``
+   * - payload[47:32]
+     - ``wb_index``
+     - Write-back slot for ``WBFLUSH``
+   * - payload[63:48]
+     - 
+     - Zero
+
+End record (type 3)
+~~~~~~~~~~~~~~~~~~~
+
+Sent after the last PU of each CTU or superblock. It carries ``flush``
+(header[37]) and ``row_save`` (header[35]) with ``row_index`` and ``wb_index``
+in the payload, in the places of the CTU record, so that the CTU just finished
+can be written back and its outer rows saved to their own slot before the next
+CTU record names the next slot for ``ROWLOAD``. Its other bits are zero. Other
+types are taken by ``RECV`` like type 3 without fields, and the program decides
+what they mean.
+
+Results
+-------
+
+One 128-bit word per ``SEND``, in the order of the ``SEND`` operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0], [31:16]
+     - ``mv0_x``, ``mv0_y``
+   * - [47:32], [63:48]
+     - ``mv1_x``, ``mv1_y``
+   * - [79:64]
+     - Mode bits [15:0] of the lane (see Lanes)
+   * - [84:80], [89:85]
+     - ``x``, ``y`` of the PU
+   * - [94:90], [99:95]
+     - ``w_m1``, ``h_m1``
+   * - [109:100]
+     - ``X0``
+   * - [119:110]
+     - ``ctu_row``
+   * - [127:120]
+     - Result sequence number, counting from 0 at each start, modulo 256
+
+The PU fields are those of the last PU record taken before the ``SEND`` issued,
+and ``X0`` and ``ctu_row`` those of the last CTU record.
+
+Registers
+---------
+
+The registers sit on the AXI4-Lite port. Accesses are 32 bits wide and
+``WSTRB`` is ignored. Reads of unmapped addresses return 0 with SLVERR, and
+writes to them, or to read-only registers, change nothing and return SLVERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``run``. Writing 1 while stopped copies the configuration
+       registers into the core and starts the sequencer at ``START_PC``.
+       Writing 0 asks the sequencer to stop at its next ``RECV``. Reads give
+       the last value written.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] running, [1] halted by ``HALT``, [2] word error, [3] AXI4 read
+       error, [4] AXI4 write error, [5] bank conflict, [6] core in reset,
+       [31:16] results sent since the last start, modulo 65536. Bits 1 to 5
+       and the count clear at each start.
+   * - 0x008
+     - ``START_PC``
+     - RW
+     - 0
+     - [8:0] first microword address
+   * - 0x00C
+     - ``CONFIG``
+     - RW
+     - 0
+     - [2:0] CTU size as log2 of units (2, 3, 4 or 5), [7:4] number of
+       reference pictures minus one
+   * - 0x010
+     - ``PIC_WIDTH``
+     - RW
+     - 0
+     - [10:0] tile width in units (1 to 1024)
+   * - 0x014
+     - ``COL_BASE``
+     - RW
+     - 0
+     - [31:8] base of the collocated blocks
+   * - 0x018
+     - ``WB_BASE``
+     - RW
+     - 0
+     - [31:8] base of the write-back slots
+   * - 0x01C
+     - ``ROW_BASE``
+     - RW
+     - 0
+     - [31:8] base of the AV1 outer-row slots
+   * - 0x040 to 0x05C
+     - ``DIST0`` to ``DIST7``
+     - RW
+     - 0
+     - POC distances, four signed bytes each. Byte ``b`` of ``DISTk`` is entry
+       ``4k + b``. Entries 0 to 15 belong to list 0, references 0 to 15, and
+       entries 16 to 31 to list 1.
+   * - 0x2000 to 0x3FFF
+     - microcode window
+     - RW
+     - 
+     - Word ``w``, piece ``p`` at 0x2000 + 16w + 4p. Piece 0 is bits [31:0].
+
+The core never reads the AXI4-Lite registers while it runs. ``CTRL.run`` = 1
+copies ``START_PC``, ``CONFIG``, ``PIC_WIDTH``, the three bases and the
+distance table into core registers, and the program uses only those copies. A
+register written while the core runs therefore takes effect at the next start.
+
+Microcode window
+~~~~~~~~~~~~~~~~
+
+A write of piece 0, 1 or 2 goes into a staging register. A write of piece 3
+writes the staged pieces and piece 3 together into microword ``w``. Reads
+return the piece from the microcode memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State when the access arrives
+     - Write
+     - Read
+   * - stopped
+     - accepted, OKAY
+     - accepted, OKAY, the stored piece
+   * - running (``STATUS`` bit 0)
+     - accepted at once with SLVERR, nothing changes
+     - accepted, SLVERR, data 0
+   * - core in reset (``STATUS`` bit 6)
+     - not accepted: ``AWREADY`` and ``WREADY`` stay low for this window until
+       the core leaves reset
+     - not accepted: ``ARREADY`` stays low likewise
+
+Staged pieces survive an AXI4-Lite reset only if the write of piece 3 follows
+it. A core reset does not clear them. A load therefore always writes all four
+pieces of a word in order.
+
+Clocks and resets
+-----------------
+
+``clk_lite`` is ``clk`` gated by a clock-gate cell whose enable toggles every
+``clk`` cycle, so it is synchronous to ``clk`` and every path between the two
+clocks is a single-cycle path. ``lite_phase`` is high in the ``clk`` cycle that
+ends with a ``clk_lite`` rising edge, so the SoC can align its own 425 MHz side.
+
+Both resets are synchronized on ``clk`` by two flip-flops. Every flip-flop has a
+synchronous reset or none. The handshake registers of each port take their reset
+from the synchronizer's first stage, so ``ed_ready``, ``mc_valid`` and the
+AXI4-Lite readies fall one cycle before their domain enters reset, and rise no
+earlier than it leaves it. A transfer made in the two ``clk`` cycles after a
+reset pin falls is in flight: it may or may not have taken effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Effect
+   * - ``rst_n`` and ``lite_rst_n`` both low (power-on)
+     - The divider is held, so ``clk_lite`` stops. Every register with a reset
+       takes it. ``lite_live`` is 0, which holds ``s_axil_awready``,
+       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low. The SoC must
+       apply this at power-on.
+   * - ``rst_n`` alone
+     - The sequencer stops (``STATUS.run`` 0) and in-flight PUs are dropped:
+       the record FIFO, the result FIFO and all unit pipelines are emptied.
+       ``ed_ready`` and ``mc_valid`` are low. Microcode, the configuration
+       copies, the neighbour stores, the collocated store and scratch keep
+       their contents. The AXI4 manager stops issuing addresses, sends the W
+       beats that it owes with ``WSTRB`` = 0 up to ``WLAST``, and accepts and
+       discards the R and B responses still owed. After the reset the core
+       waits for a ``CTRL.run`` write.
+   * - ``lite_rst_n`` alone
+     - The AXI4-Lite registers return to their reset values, and any access in
+       progress is lost. The core keeps running the current program with its
+       configuration copies. ``clk_lite`` keeps running. The Lite reset is
+       stretched to at least four ``clk_lite`` cycles, during which
+       ``lite_live`` is 0.
+   * - both released in one cycle
+     - ``clk_lite`` starts, the stretched Lite reset runs, and only then does
+       ``lite_live`` rise. Every control from the Lite side into the core is
+       held at its reset value until then, so the core cannot start before a
+       ``CTRL.run`` write made after the Lite domain left reset. No
+       ``m_axi_*valid``, ``mc_valid`` or microcode fetch happens before it.
+
+A first access in the cycle after a reset ends is served normally: a record
+offered on ``ed_`` is taken once ``ed_ready`` is high, and a Lite access is
+accepted once ``lite_live`` and the ready are high.
+
+Microword
+---------
+
+The microcode memory holds 512 words of 128 bits in two banks. Address bit 8
+selects the bank. A microword has three vector slots and a control field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:96]
+     - Slot A: neighbour stores, scratch and the memory port
+   * - [95:64]
+     - Slot B: scaling and MVD add
+   * - [63:32]
+     - Slot C: list operations and output
+   * - [31:0]
+     - Control
+
+A vector slot is ``op[31:27]``, ``vd[26:25]``, ``va[24:23]``, ``vb[22:21]``,
+``imm[20:0]``. Op 0 is no operation. ``V0`` to ``V3`` are the four vector
+registers, each of ``LANES`` lanes (8 in this build).
+
+Issue
+~~~~~
+
+Words issue in order, one per cycle at most. A word issues whole or waits in
+decode, until every condition below holds:
+
+* each unit that a slot uses is free (unit busy bits),
+* each memory that a slot uses is free (memory busy bits),
+* no source or destination register of any slot is pending, nor any
+  register that the control field reads,
+* for a ``GATHER`` or ``SEED``, no neighbour-store write-back is pending,
+* for ``RECV``, a record is in the FIFO, and for ``SEND``, the result FIFO has
+  room.
+
+At issue each operation reads its source registers and takes a copy of the
+record fields that it uses, so a later ``RECV`` does not change it. Each
+destination register is pending from issue until its result is written, and a
+word can read it in the cycle after. Results may come back out of order.
+A word in which two slots name the same destination is a word error: the
+sequencer halts and sets ``STATUS`` bit 2, as it does for an op code that is
+not listed.
+
+Units, latencies and busy times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Slot
+     - Latency (cycles)
+     - Unit busy
+     - Memories and other resources
+   * - ``GATHER``
+     - A
+     - 4
+     - 2 cycles
+     - above-row banks, the collocated half in use, scratch
+   * - ``STORE``
+     - A
+     - 
+     - until done
+     - above-row banks, scratch; neighbour write-back pending until done
+   * - ``SEED``
+     - A
+     - 
+     - until done
+     - above-row banks; neighbour write-back pending until done
+   * - ``COLFILL``
+     - A
+     - 
+     - 1 cycle
+     - memory port and the idle collocated half, until the last beat is written
+   * - ``COLSWAP``
+     - A
+     - 
+     - 1 cycle
+     - waits for the idle half (a fill) to be free
+   * - ``WBFLUSH``, ``ROWLOAD``, ``ROWSAVE``
+     - A
+     - 
+     - 1 cycle
+     - memory port and scratch, until the last response
+   * - ``SCALE``
+     - B
+     - 3 + max(k, 1)
+     - until written
+     - one lane a cycle: ``k`` is the number of lanes that the mode applies to
+   * - ``MVDADD``
+     - B
+     - 1
+     - 1 cycle
+     - 
+   * - ``PRUNE``, ``SORT``, ``MEDIAN``
+     - C
+     - 2
+     - 1 cycle
+     - 
+   * - ``FILLZ``, ``SELECT``, ``CONCAT``, ``MOVE``, ``CLEAR``
+     - C
+     - 1
+     - 1 cycle
+     - 
+   * - ``SEND``
+     - C
+     - 
+     - 1 cycle
+     - one entry of the result FIFO
+
+Control field
+~~~~~~~~~~~~~
+
+``kind[31:28]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - Name
+     - Action
+   * - 0
+     - ``NEXT``
+     - Continue with the next word.
+   * - 1
+     - ``JUMP t``
+     - Continue at ``t = [27:19]``.
+   * - 2
+     - ``BRANCH t, cond``
+     - Continue at ``t`` if the condition holds, else with the next word.
+   * - 3
+     - ``RECV``
+     - Take the next record from the FIFO. If ``CTRL.run`` has been cleared,
+       stop instead, once all units are idle.
+   * - 4
+     - ``SETMASK m``
+     - Load the prune pair mask with ``m = [27:0]``.
+   * - 5
+     - ``HALT``
+     - Stop once all units are idle, and set ``STATUS`` bit 1.
+   * - 6
+     - ``SYNC``
+     - Wait until all units are idle and nothing is pending.
+
+The slots of a ``RECV`` word see the record fields from before the record is
+taken.
+
+``BRANCH`` fields: ``cond[18:16]``, ``va[15:14]``, ``vb[13:12]``, ``i[11:8]``,
+``j[7:4]``, ``n[3:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cond
+     - Holds when
+   * - 0
+     - lanes ``va[i]`` and ``vb[j]`` are both available and equal (see ``PRUNE``)
+   * - 1
+     - condition 0 does not hold
+   * - 2
+     - the number of available lanes of ``va`` is at least ``n``
+   * - 3
+     - that number is less than ``n``
+   * - 4
+     - record flag ``n`` is 1
+   * - 5
+     - record flag ``n`` is 0
+   * - 6
+     - lane ``va[i]`` is available
+   * - 7
+     - lane ``va[i]`` is not available
+
+Record flags, from the last record taken: 0 type is PU, 1 type is CTU, 2 type is
+End, 3 ``merge``, 4 ``use0``, 5 ``use1``, 6 ``fill``, 7 ``swap``, 8 ``flush``,
+9 ``row_load``, 10 ``row_save``, 11 ``intra``, 12 ``ctu_row`` is 0, 13 ``X0``
+is 0. Flags 8 and 10 come from CTU and End records. A flag of a field that the
+record's type does not have reads 0.
+Before the first ``RECV`` after a start all flags are 0.
+
+An End record also updates ``row_index`` and ``wb_index`` of the record copy,
+and leaves ``X0``, ``ctu_row`` and ``fill_index`` as the last CTU record set
+them.
+
+The branch compare resolves three cycles after the branch word is read: the
+word is read in cycle 1, decoded with its compare operands in cycle 2, and the
+compare and next-address select happen in cycle 3. The two words fetched behind
+a taken ``BRANCH`` or ``JUMP`` never issue. No word behind a branch issues
+before the branch resolves. Addresses wrap from 511 to 0.
+
+Lanes
+-----
+
+A lane is 96 bits: ``mv0_x[15:0]``, ``mv0_y[31:16]``, ``mv1_x[47:32]``,
+``mv1_y[63:48]`` and the mode word in [95:64].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode bits
+     - Field
+   * - [3:0], [7:4]
+     - ``ref0``, ``ref1``
+   * - [8], [9]
+     - ``use0``, ``use1``
+   * - [10], [11]
+     - ``lt0``, ``lt1`` (long-term reference)
+   * - [12]
+     - ``col``: a temporal candidate from the collocated store
+   * - [13]
+     - ``intra``
+   * - [14]
+     - ``avail``
+   * - [15]
+     - zero
+   * - [23:16]
+     - ``td0`` (signed POC distance of a collocated list-0 MV), else the AV1 weight
+   * - [31:24]
+     - ``td1``, else zero
+
+An unavailable lane is all zeros. Two lanes are *equal* when their ``use0`` and
+``use1`` agree, and, for each list that they use, their MV and ``ref`` agree.
+
+Neighbour stores
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Holds
+   * - above row
+     - 1024 units, in four banks of 256 MV pairs (64 bits) and 256 mode words
+       (32 bits)
+     - Column ``c`` holds the bottom unit of the last PU stored over column
+       ``c``. Column ``c`` is in bank ``(c + c div 4) mod 4`` at address
+       ``c div 4``.
+   * - left column
+     - 32 units, flip-flops
+     - Row ``r`` holds the right unit of the last PU stored over local row ``r``.
+   * - above-left
+     - 64 units, flip-flops
+     - Entry ``(x - y) mod 64`` holds the last unit stored on that diagonal.
+   * - corner
+     - 1 unit
+     - The above-row column ``X0 + S - 1`` as ``SEED`` found it (``S`` is the
+       CTU size in units).
+   * - collocated
+     - two halves of 256 units
+     - Entry ``32 r + q`` of the half in use holds the 16x16 block in row ``r``
+       of the CTU row and column ``q`` of a 512-pixel window.
+   * - scratch
+     - 128 units of 96 bits in two register files
+     - Entries 0 to 63: compressed MVs of the current CTU, entry ``8(y div 4)
+       + (x div 4)``. 64 to 79 and 80 to 95: AV1 outer rows -3 and -5 of the
+       superblock row above, at 8x8 granularity. 96 to 111 and 112 to 127:
+       this superblock's rows ``S - 3`` and ``S - 5`` for the row below.
+
+The stores keep the lane's MVs and mode bits [15:0], with ``avail`` =
+``use0`` OR ``use1`` when stored. Scratch entries 0 to 63 also keep ``td0`` and
+``td1``: the distance-table entries of the PU's references.
+
+Positions
+~~~~~~~~~
+
+A ``GATHER`` names up to four positions. ``(x, y)`` is the PU's top-left unit,
+``w`` and ``h`` its size in units, all local.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Unit
+     - Store
+   * - 0
+     - none
+     - 
+     - lane unavailable
+   * - 1
+     - ``A0``
+     - (x-1, y+h)
+     - left column
+   * - 2
+     - ``A1``
+     - (x-1, y+h-1)
+     - left column
+   * - 3
+     - ``A``
+     - (x-1, y)
+     - left column
+   * - 4
+     - ``B0``
+     - (x+w, y-1)
+     - above row
+   * - 5
+     - ``B1``
+     - (x+w-1, y-1)
+     - above row
+   * - 6
+     - ``B``
+     - (x, y-1)
+     - above row
+   * - 7
+     - ``CORNER``
+     - (x-1, y-1)
+     - above-left
+   * - 8
+     - ``COL_BR``
+     - (x+w, y+h)
+     - collocated
+   * - 9
+     - ``COL_CTR``
+     - (x + w div 2, y + h div 2)
+     - collocated
+   * - 10 to 17
+     - ``ABOVE_k``
+     - (x + 2k, y-1), k = code - 10
+     - above row
+   * - 18 to 25
+     - ``LEFT_k``
+     - (x-1, y + 2k), k = code - 18
+     - left column
+   * - 26
+     - ``OUTER3``
+     - (x, y-3)
+     - scratch 64 + (x div 2), only for y = 0
+   * - 27
+     - ``OUTER5``
+     - (x, y-5)
+     - scratch 80 + (x div 2), only for y = 0
+   * - 28 to 30
+     - reserved
+     - 
+     - lane unavailable
+   * - 31
+     - ``ZERO``
+     - 
+     - available, zero MVs, ``use0`` = 1, all other mode bits 0
+
+A position ``(u, v)`` is available when its stored unit is and:
+
+* column ``X0 + u`` lies in 0 to ``PIC_WIDTH`` - 1,
+* for ``v`` < 0: ``ctu_row`` > 0, and for the outer rows also ``y`` = 0,
+* for ``u`` < 0: ``X0`` > 0 and ``v`` < ``S``,
+* for ``u`` >= ``S``: ``v`` < 0,
+* for ``v`` >= ``S``: never (collocated positions aside),
+* inside the CTU: the unit's z-order index (interleaved bits of ``v`` and
+  ``u``, ``v`` high) is below that of ``(x, y)``.
+
+Collocated positions are available when ``v`` < ``S``, the column lies in the
+tile and in the same 512-pixel window as ``X0``, and the stored unit is. The
+entry is ``32 (v div 4 mod 8) + ((X0 + u) div 4 mod 32)``.
+
+A ``CORNER`` lane is available exactly when its above-left entry is, because
+``SEED`` writes the availability of the CTU's edges into it.
+
+Each above-row bank, the above-left store and scratch give one read to one
+``GATHER``, and the collocated half two (one for ``COL_BR`` and one for
+``COL_CTR``). Lanes that name the same unit share a read. When two lanes need
+different units of one bank or of scratch, the lower lane gets it, the higher
+lane is unavailable, and ``STATUS`` bit 5 is set. The skewed bank map keeps
+``A``, ``B``, ``B0``, ``B1`` and ``ABOVE_0`` to ``ABOVE_3`` at an x that is a
+multiple of 4 in different banks.
+
+A spatial lane gets ``td0`` = 2 (the AV1 weight) and ``td1`` = 0, and
+``col`` = 0. A collocated lane gets ``col`` = 1 and the stored ``td0`` and
+``td1``.
+
+Vector operations
+-----------------
+
+``imm`` bits are named inside each operation. ``rec`` is the copy of the PU
+record and CTU record taken at issue.
+
+Slot A
+~~~~~~
+
+``GATHER vd`` (op 1): ``va[24:23]`` is the quad ``q``, ``imm[19:0]`` holds
+four position codes, code ``i`` in ``imm[5i+4:5i]``. Lane ``4q + i`` of
+``vd`` gets position ``i``. The other lanes of ``vd`` keep their values.
+
+``STORE va`` (op 2): lane 0 of ``va`` is stored for the PU in ``rec``: into
+above-row columns ``X0 + x`` to ``X0 + x + w - 1``, left-column rows ``y`` to
+``y + h - 1``, above-left entries ``x - (y + h - 1)`` to ``x + w - 1 - y``, the
+compressed-MV entries of every 16x16 block whose top-left unit lies in the PU,
+and, when the PU covers local row ``S - 3`` or ``S - 5``, the outer-row
+entries ``96 + (u div 2)`` or ``112 + (u div 2)`` for every even column ``u``
+that it covers.
+
+``SEED`` (op 3), once at each CTU start: above-left entry ``d`` for ``d`` = 1
+to ``S - 1`` gets above-row column ``X0 + d - 1``, entry ``-1 - r`` for ``r``
+= 0 to ``S - 2`` gets left-column row ``r``, and entry 0 gets the corner
+register, each with the availability of its position. The corner register then
+gets above-row column ``X0 + S - 1``.
+
+``COLFILL`` (op 4): reads 256 beats from ``COL_BASE + 4096 fill_index`` into
+the idle collocated half, beat ``k`` into entry ``k`` (its bits [95:0]). A beat
+with RRESP other than OKAY writes an unavailable entry and sets ``STATUS`` bit 3.
+
+``COLSWAP`` (op 5): the idle half becomes the half in use.
+
+``WBFLUSH`` (op 6): writes scratch entries 0 to 63 as 64 beats to ``WB_BASE +
+1024 wb_index``, bits [127:96] zero.
+
+``ROWLOAD`` (op 7): reads 32 beats from ``ROW_BASE + 512 row_index`` into
+scratch 64 to 95. ``ROWSAVE`` (op 8): writes scratch 96 to 127 there.
+
+A BRESP other than OKAY sets ``STATUS`` bit 4.
+
+Slot B
+~~~~~~
+
+``SCALE vd, va`` (op 1): ``imm[1:0]`` mode (0 spatial, 1 temporal, 2 AVC
+direct), ``imm[3:2]`` lists ``L`` (bit 0 list 0, bit 1 list 1), ``imm[4]``
+target reference from ``rec`` (1) or 0 (0), ``imm[6:5]`` standard (0 HEVC, 1
+AVC, 2 AV1). Lanes that the mode does not apply to are copied.
+
+* Temporal, for lanes with ``col``: for each list ``L`` named, the collocated MV
+  is that of list ``L`` if the lane uses it, else that of the other list, with
+  its ``td``. It is scaled to ``tb = DIST[L][t]``, where ``t`` is the target
+  reference. The lane then uses exactly the lists named, with ``ref`` = ``t``.
+* Spatial, for available lanes without ``col`` and one list ``L``: the MV is
+  that of list ``L`` if used, else that of the other list. When the two
+  distances differ it is scaled with ``td = DIST[list][ref]`` and ``tb =
+  DIST[L][t]``. The lane then uses list ``L`` alone with ``ref`` = ``t``.
+* AVC direct, for lanes with ``col``: ``mv0`` = the scaled collocated MV,
+  ``mv1`` = ``mv0 - mvCol``, both lists used with references 0.
+
+A long-term collocated MV, or a ``td`` of 0, is copied without scaling (and in
+direct mode gives ``mv1`` = 0). Scaling follows the standard field:
+
+.. code-block:: none
+
+   td, tb clipped to -128..127
+   tx   = (16384 + |td| / 2) / td                 (division toward zero)
+   HEVC, AV1: f = clip(-4096, 4095, (tb * tx + 32) >> 6)
+              mv' = clip(-32768, 32767, sign(f * mv) * ((|f * mv| + 127) >> 8))
+   AVC:       f = clip(-1024, 1023, (tb * tx + 32) >> 6)
+              mv' = clip(-32768, 32767, (f * mv + 128) >> 8)
+
+``MVDADD vd, va`` (op 2): lane 0 gets ``mvd0`` added to ``mv0`` if it uses list
+0, and ``mvd1`` to ``mv1`` if it uses list 1. ``imm[0]`` = 0 wraps modulo 2^16
+(HEVC), 1 clips to -32768..32767 (AVC, AV1). Other lanes are copied.
+
+Slot C
+~~~~~~
+
+``PRUNE vd, va`` (op 1): the pair mask bit ``k`` enables pair ``(i, j)``, ``i <
+j``, in the order (0,1), (0,2) ... (0,7), (1,2) ... (6,7). Lane ``j`` is
+dropped when an enabled pair ``(i, j)`` has both lanes available and equal.
+With ``imm[0]`` = 1 the weight (``td0``) of a dropped lane is added, saturating
+at 255, to the lowest such ``i``. The remaining available lanes move, in order,
+to the lowest lanes, and the rest are unavailable.
+
+``SORT vd, va`` (op 2): lanes ``imm[3:0]`` to ``imm[7:4]`` are sorted, stable,
+by availability and then by weight, both descending. Other lanes are copied.
+
+``FILLZ vd, va`` (op 3): every unavailable lane below ``imm[3:0]`` becomes
+available with zero MVs, using the lists in ``imm[5:4]``. With ``imm[6]`` = 1
+both references are the count of lanes filled before it, limited to the number
+of references minus one, else 0.
+
+``SELECT vd, va, vb`` (op 4): lane 0 of ``vd`` gets, by ``imm[1:0]``:
+
+* 0, merge: lane ``merge_idx`` of ``va``,
+* 1, AMVP: list 0 from lane ``mvp0`` of ``va`` and list 1 from lane ``mvp1`` of
+  ``vb``, with ``use`` and ``ref`` from ``rec``,
+* 2, lane ``imm[5:2]`` of ``va``,
+* 3, pair: list 0 from lane 0 of ``va``, list 1 from lane 0 of ``vb``, each with
+  its own ``use`` and ``ref``.
+
+An unavailable lane selected gives zero MVs with ``use0`` = 1. The result is
+available, and the other lanes of ``vd`` are unavailable.
+
+``CONCAT vd, va, vb`` (op 5): the available lanes of ``va``, then those of
+``vb``, in order, cut to ``LANES``.
+
+``MEDIAN vd, va`` (op 6): list ``imm[0]``, target reference ``rec.ref`` of
+that list (``imm[1]`` = 0) or the smallest reference used by lanes 0 to 2
+(``imm[1]`` = 1, AVC spatial direct). Lanes 0, 1 and 2 of ``va`` are the AVC
+neighbours A, B and C; lane 3 (D) replaces C when C is unavailable. When B and
+C are unavailable and A is available, the result is A's MV. When exactly one
+neighbour has the target reference, it is that neighbour's MV. Otherwise each
+component is the median of the three, an unavailable neighbour counting as
+zero. Lane 0 of ``vd`` then uses only that list, with that reference, and the
+other lanes are unavailable.
+
+``SEND va`` (op 7): lane 0 of ``va`` goes into the result FIFO with the PU
+fields of ``rec``.
+
+``MOVE vd, va`` (op 8) copies, ``CLEAR vd`` (op 9) makes every lane unavailable.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``GATHER`` of a column that a ``STORE`` is writing
+     - The gather waits until the write-back is done and reads the new value.
+   * - ``STORE`` issued behind a ``GATHER``
+     - The store waits for the gather's reads and writes after them.
+   * - ``COLFILL`` and ``COLSWAP``
+     - The swap waits for the fill's last beat.
+   * - ``COLFILL`` and ``GATHER``
+     - Independent: they use different halves.
+   * - scratch write and read of one entry in one cycle
+     - Cannot happen: scratch users exclude each other by its busy bit.
+   * - two slots of one word with one destination
+     - Word error (above).
+   * - two words with one destination
+     - The later word waits until the earlier result is written.
+   * - microcode write while running
+     - SLVERR, no change.
+   * - record offered while the FIFO is full
+     - ``ed_ready`` is low, the beat waits.
+   * - result while ``mc_ready`` is low
+     - The FIFO fills, then ``SEND`` waits.

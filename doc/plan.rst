@@ -1,0 +1,443 @@
+Eglantine-MVP implementation plan
+=================================
+
+Eglantine-MVP is the motion vector predictor of one decode core in the
+multi-format video decoder. There is one instance per decode core and two cores
+per SoC, and each core decodes a tile column up to 4096 pixels wide. For every
+prediction unit (PU) the entropy decoder sends a syntax record. A microprogram
+builds the candidate list from the spatial and temporal neighbours, prunes it,
+selects the predictor, adds the decoded MV difference and sends the final MVs to
+motion compensation. Programs for HEVC (merge and AMVP), AVC (median, spatial
+and temporal direct) and the AV1 reference stack are loaded over AXI4-Lite.
+
+The block is built flat in ASAP7 at 850 MHz, with about 50,000 standard cells
+and 16 SRAM macros. Ports, registers, formats and the exact function are in
+``interface.rst``. This document explains how the block is built and why, and
+derives its sizes and margins.
+
+Data flow
+---------
+
+Records enter on the west edge through a skid buffer into a FIFO of four
+records. The sequencer reads 128-bit microwords from two microcode macros. Each
+word carries up to three vector operations, one for each of three units, and a
+control field. The units read and write four vector registers ``V0`` to ``V3``
+of ``LANES`` candidate lanes, 96 bits each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Slot
+     - Function
+     - Latency
+   * - record input
+     - 
+     - ``ed_`` skid buffer, 4-record FIFO
+     - 
+   * - sequencer
+     - control
+     - fetch, decode, scoreboard, branch, record copy
+     - 
+   * - memory unit
+     - A
+     - gather from 12 banks and the flop stores into lanes, neighbour write-back,
+       collocated fill and swap, scratch
+     - 4 (gather)
+   * - arithmetic unit
+     - B
+     - temporal and spatial scaling with the reciprocal table, MVD add
+     - 3, 1
+   * - list unit
+     - C
+     - pairwise prune with compaction, sort by weight, median, fill, select,
+       concatenate, send
+     - 2, 1
+   * - output
+     - 
+     - 4-entry result FIFO, ``mc_`` output register
+     - 
+   * - AXI4 manager
+     - 
+     - collocated fills, write-back of compressed MVs, AV1 outer rows
+     - 
+   * - AXI4-Lite
+     - 
+     - registers and microcode load, on ``clk_lite``
+     - 
+
+A typical HEVC merge PU runs like this: ``RECV`` takes the record, two
+``GATHER`` operations fill eight lanes with A1, B1, B0, A0, B2, the collocated
+bottom-right and centre entries, ``SCALE`` scales the temporal lane to
+reference 0, ``PRUNE`` removes duplicates among HEVC's five pairs and compacts,
+``FILLZ`` adds zero candidates, ``SELECT`` picks ``merge_idx``, ``SEND`` sends
+the result and ``STORE`` writes it back into the neighbour stores. Independent
+operations of successive PUs overlap, because the scoreboard only holds back a
+word whose resources or registers are still busy.
+
+Sequencer and branch timing
+---------------------------
+
+The sequencer has three stages. In the read stage the microcode macro returns
+the word addressed at the previous edge, and the word is captured in a register
+beside the macro. In the decode stage the word is checked against the
+scoreboard, its operands are read from the vector registers, and, if it issues,
+every slot goes to its unit together with a copy of the record fields. The
+compare stage exists for ``BRANCH`` only: the compare operands, captured at the
+end of decode, go through the lane comparators, and the next-address multiplexer
+drives the microcode address pins.
+
+A taken branch therefore costs three cycles from its issue to the issue of its
+target. Fetch goes on behind a branch, but the two words fetched behind it are
+squashed if it is taken and no word behind it issues before it resolves. The
+path from the compare-operand register through the comparator and the
+next-address multiplexer to the macro address pins is the sequencer's critical
+path, budgeted at 750 ps. This is why both microcode macros sit beside the list
+unit, whose comparators the branch shares.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard has a busy bit for each unit, busy bits for the memories that
+long operations hold (the idle collocated half during a fill, scratch during a
+memory-port transfer), a write-back bit for the neighbour stores, and a pending
+bit for each vector register. All of a word's resources are checked in
+parallel, and the word issues whole or waits. Pending bits are set at issue for
+every destination and cleared by the write-back, and a word waits while any of
+its sources or destinations is pending. Checking destinations matters because
+completion is out of order: a three-cycle ``SCALE`` into ``V1`` followed by a
+one-cycle ``MVDADD`` into ``V1`` would otherwise end with the older value.
+
+Neighbour stores
+----------------
+
+The gather reads five kinds of store:
+
+* the above row, one unit for each of the 1024 columns of a 4096-pixel tile,
+  in four banks of a 256x64 macro (MV pairs) and a 256x32 macro (reference
+  and mode fields);
+* the left column of the current CTU, 32 units of flip-flops, enough for AV1's
+  128x128 superblocks;
+* the above-left store of 64 units in flip-flops, indexed by ``x - y``;
+* the collocated store, two halves of a 256x64 and a 256x32 macro;
+* candidate scratch, two 128x64 register files used side by side.
+
+Column ``c`` of the above row lives in bank ``(c + c div 4) mod 4``. A plain
+``c mod 4`` map puts B2 (``x - 1``) and B1 (``x + 3``) of a 16x16 PU in the same
+bank, and AVC's B (``x``) and C (``x + 4``) too. With the skew, each group of
+four columns rotates by one bank, so that the columns that one ``GATHER`` needs
+come from different banks. For example, at ``x = 8`` the columns 8, 10, 12 and
+14 of an AV1 row scan fall in banks 2, 0, 3 and 1.
+
+The above-left store keeps HEVC's B2 and AVC's D. Take a 16x16 quad of 8x8 PUs
+a, b, c and d. When d is predicted, its above-left unit is a's unit (1, 1), but
+b has overwritten left-column row 1 and c has overwritten above-row column 1.
+Every PU therefore also writes its bottom row and right column into the
+above-left store along the diagonals ``x - y`` that they cross, and the unit at
+``(x - 1, y - 1)`` is always the last one written on diagonal ``x - y``.
+At the start of each CTU, ``SEED`` fills the diagonals of the CTU's top and left
+edges from the above row and the left column. The corner diagonal is special:
+above-row column ``X0 - 1`` has already been overwritten by the CTU to the left.
+``SEED`` therefore saves above-row column ``X0 + S - 1`` in a corner register
+before the CTU overwrites it, and the next CTU seeds its corner from that.
+
+Availability follows positions, not flags. Inside the CTU a unit is available
+when its z-order index is below that of the PU, which is exact for square and
+horizontal partitions. For the second PU of a vertical split (HEVC Nx2N and the
+asymmetric modes) the left partner's A1 is decoded but has a higher z-order
+index, so it reads as unavailable. HEVC's merge list excludes that candidate
+anyway, but its AMVP list does not, so this is a known deviation.
+
+The collocated store holds the compressed MVs of the collocated picture, one
+entry for each 16x16 block, for a window of 512 pixels by one CTU row. The
+memory port fills the idle half while the gather reads the other, and
+``COLSWAP`` exchanges them by flipping the half-select register, so no data is
+copied. A swap waits until the fill has written its last beat.
+
+Scratch holds the compressed MVs that the current CTU writes back (entries 0 to
+63), and AV1's outer rows -3 and -5 at 8x8 granularity: those of the superblock
+row above (64 to 95, loaded at superblock start) and those of the current
+superblock for the row below (96 to 127, saved at its end). Outer rows inside a
+superblock and AV1's outer columns are not kept, so those positions read as
+unavailable.
+
+Memory port
+-----------
+
+The AXI4 manager moves whole blocks in 16-beat bursts of 128 bits: 256 beats
+for a collocated fill, 64 for a write-back, 32 for an outer-row load or save.
+It keeps one read and one write burst outstanding. A core reset alone must not
+leave the interconnect with a half-finished burst, so the manager drains: it
+stops issuing addresses, sends the W beats that it owes with ``WSTRB`` = 0 up to
+``WLAST``, and accepts and discards the R and B responses still owed. Its
+transaction state is reset only by the power-on reset.
+
+Clocks and resets
+-----------------
+
+``clk_lite`` is made by an ICGx1 cell whose enable toggles every core cycle, so
+it is synchronous to ``clk`` and every path between the two clocks is a
+single-cycle timed path. No synchronizer is needed between them and no
+multicycle path is used. In shift mode ``scan_en`` opens every clock gate, the
+divider's too, so all flops shift on ``clk``.
+
+Both reset pins are synchronized on ``clk``. The divider is held only while
+both resets are asserted, which is the power-on reset. A reset of one domain
+alone leaves ``clk_lite`` running. The AXI4-Lite reset is stretched to at least
+four ``clk_lite`` cycles after the divider starts, and until it ends
+``lite_live`` holds the five AXI4-Lite handshake outputs low. Every control
+that crosses from the AXI4-Lite side into the core is held at its reset value
+while that reset lasts, so the core can start only on a ``CTRL.run`` write made
+after it.
+
+The core never reads AXI4-Lite registers while it runs. The start command
+copies the configuration into core registers, so an AXI4-Lite reset alone cannot
+change the base addresses or distances under a running program.
+
+Every flip-flop has a synchronous reset or none, because ASAP7's scan flops
+have no asynchronous reset. The handshake registers at each port take their
+reset from the synchronizer's first stage, so the readies fall one cycle before
+the domain enters reset. A record offered in the two cycles after the reset pin
+falls is in flight: the two synchronizer cycles leave it open whether it was
+taken.
+
+Throughput
+----------
+
+The target is at most 40 cycles per PU, averaged over a CTU of small partitions
+with 8-candidate lists, at ``LANES`` = 8. The HEVC merge path of the workload
+needs about a dozen issuing words per PU. The longest dependent chain is the
+gather (4), scaling (3), prune (2), fill (1), select (1) and send (1), about 12
+cycles, plus the ``STORE`` that the next PU's gather waits for, and the branches
+on the record type. The programs overlap the next PU's ``RECV`` with the tail of
+the current one. The measured figure is printed by the testbench's workload run
+and recorded in ``runs/``.
+
+Size
+----
+
+At ``LANES`` = 8 the plan's estimate was about 56,000 cells: gather and lane
+registers 12k, vector registers with their selection 10k, prune 9k, scaling 5k,
+sequencer and scoreboard 5k, memory port 5k, left column and above-left store
+5k, the rest 5k. The first synthesis counts cells by unit, and ``LANES`` is
+then set within 6 to 12 to come nearest 50,000. The count and the decision are
+in ``runs/``.
+
+Timing
+------
+
+The period is 1176 ps at SS, 0.63 V, 100 C, with 35 ps of setup uncertainty
+and 5% OCV. The fakeram Liberty has only a typical view, so its arcs take a 10%
+derate: about 240 ps clock-to-output and 55 ps setup and hold. An SRAM read path
+therefore has about 800 ps of logic and wire, and every SRAM output is captured
+by a register inside its wrapper, placed next to the macro.
+
+The microcode address is the one SRAM input driven by logic in the same cycle
+(the branch), budgeted at 750 ps from the compare-operand register. The
+collocated read data goes from its capture register through a short multiplexer
+into the lane registers, and keeps 100 ps of setup slack at the frozen layout,
+for the range check that the planned ECO inserts there.
+
+Port budgets count from the mean clock arrival at the registers (the
+``at_mean_arrival`` helper of the sign-off command), with a minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Left for the block (ps)
+   * - ``ed_``
+     - ``clk``
+     - 470
+     - 671
+   * - ``mc_``
+     - ``clk``
+     - 530
+     - 611
+   * - ``m_axi_``
+     - ``clk``
+     - 600
+     - 541
+   * - ``s_axil_``
+     - ``clk_lite``
+     - 1175
+     - 1142
+   * - other ports
+     - own clock
+     - 40% of the period
+     - 
+   * - every port in shift mode
+     - ``clk`` at 5000 ps
+     - 2000
+     - 
+
+The figures left for the block are the period less the external delay and the
+setup uncertainty. Every input goes straight into a register and every output
+comes straight from one, so these paths are a port buffer, wire and a flop.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area of the scan-inserted netlist plus the
+macro area, divided by the core area, and starts at 52%. The macros add up to
+9,690 um2: two 16.72 x 84 um microcode macros, six 16.72 x 42 um 256x64 macros,
+six 8.36 x 42 um 256x32 macros and two 8.36 x 33.6 um register files. With the
+planned 8,500 um2 of cells the core is about 35,000 um2, or 229 x 153 um at
+1.5:1 with the long side horizontal. The outline is fixed at RTL freeze from
+the measured netlist, and the derivation is printed by the floorplan script.
+
+The macros have all their pins on M4 along one vertical edge, so they stand in
+R0 or MY, and two macros that share a channel face it from both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north band, x from 0 to about 160 um
+     - above-row store as four 256x64 and 256x32 pairs, each pair facing its own
+       channel, with the gather address logic below it
+   * - centre
+     - gather crossbar, lane registers, left column, above-left store, vector
+       registers
+   * - south band, centre
+     - collocated store as two pairs beside the AXI4 pins, with the scaling
+       unit and the ECO area (local density at most 60%) just north of them
+   * - south-east, below the north band
+     - microcode macros upright, the west one MY and the east one R0, facing one
+       channel of 20 to 25 um with the next-address multiplexer and the capture
+       registers; sequencer and list unit west of them, candidate scratch
+       beside the list unit
+   * - east edge, southern two thirds
+     - MVD add, output FIFO and ``mc_`` ports
+   * - west edge
+     - ``ed_`` input and record FIFO, AXI4-Lite registers, divider, reset
+       synchronizers, with ``clk`` at the south-west corner
+   * - south edge
+     - AXI4 manager and its pins
+
+Macros keep 5 um halos and sit flush with the core edge, so that no short row
+beside them lacks taps. The channels between macro rows carry soft placement
+blockages, except the microcode channel, which must hold its logic. Pins are
+placed by a script, by interface and edge, with bus bits in order.
+
+Clock tree
+----------
+
+The clock pin is at the south-west corner, where the SoC tree ends, and the
+farthest sinks are about 370 um away. Wire alone on M5 costs about 180 to 240 ps
+at SS over that distance, so the tree uses LVT clock buffers on M5 to M7 with
+that layer's RC, and a placed trunk toward the core centre. SRAM clock pins hang
+on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Length (um)
+     - Budget (ps)
+   * - pin to root buffer
+     - 10
+     - 20
+   * - trunk, root to core centre
+     - 190
+     - 120
+   * - branch, centre to region
+     - 100
+     - 70
+   * - two cluster levels
+     - 60
+     - 80
+   * - leaf wire and sink
+     - 15
+     - 20
+   * - total
+     - 
+     - 310 of 350
+
+The divided clock adds the ICG and its own subtree, within 420 ps. Skew stays
+within 80 ps over all register and macro clock pins, and the ``clk`` registers
+on port paths form one group within 50 ps of their mean at every corner, which
+the sign-off port-register window needs. Project scripts measure all three at
+the first tree. Hold at the far banks and at the east-edge registers is fixed
+after the tree with delay cells.
+
+Power grid
+----------
+
+Signals use M1 to M7. M1 and M2 carry followpins, M5 to M7 straps, and M8 and
+M9 the top straps, with via stacks down to the macros' M4 supply pins. The
+IR-drop analysis adds 3.0 mW for each 256x128 and 256x64 macro and 1.8 mW for
+each 256x32 and 128x64 macro, 38.4 mW in all, which is about 2.6 W/mm2 over
+the macro rows before any logic. We estimate the logic at about 40 mW, so each
+rail carries about 115 mA at 0.7 V (an estimate until the sign-off power run).
+
+The block is fed at the SoC's bumps: VDD and VSS bumps each on a 40 um pitch,
+each modelled as the M9 strap segments under a 16 um pad. Over 229 x 153 um that
+is about 22 bumps per rail, about 5 mA each. The static drop must stay within
+3% of the supply on each rail, 21 mV at 0.7 V, shared out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (mV)
+     - Grid that meets it
+   * - M9 and M8 spreading from a pad
+     - 8
+     - 1.6 um straps, M9 at 8 um per rail pair, M8 at 8 um
+   * - stack from M8 to M5
+     - 5
+     - M7 0.544 um straps, arrays of vias at every crossing
+   * - M5 to the macros' M4 pins and the M2 rails
+     - 5
+     - M5 straps at 2.16 um pitch, denser over macro rows
+   * - M1 and M2 followpins
+     - 1
+     - rails fed every 2.16 um
+   * - margin
+     - 2
+     - 
+
+A 1.6 um M9 strap at 0.4 ohm a square has 0.25 ohm/um, and carrying half a
+bump's 5 mA for 10 um costs about 6 mV, so the M9 pitch is chosen to put at
+least two straps of each rail under every pad. The followpin term is small: a
+row at 2.6 W/mm2 draws under 1 uA/um, which gives 0.02 mV between rail taps
+2.16 um apart. The figure that counts is sign-off's IR check on the first
+routed layout.
+
+Test
+----
+
+Every flop is a scan flop (SDFH, which has only QN) after an odb swap that
+follows the floorplan. The chains are stitched by location after global
+placement into eight chains of equal length, and no chain ends on a
+synchronizer's first stage. Clock gates are ICGx1 with SE on ``scan_en``, which
+has a buffer tree. In ``func`` mode ``scan_en`` is 0 by case analysis. A project
+simulation shifts a pattern through every chain.
+
+ECO readiness
+-------------
+
+The planned ECO adds a range check on collocated MVs between the collocated
+store and the lane registers. It must add no cycle and keep outline and pins.
+We provide for it from the start: the collocated read data is registered at the
+macro and passes only a short multiplexer before the lane register, that path
+keeps 100 ps of slack at the frozen layout, and the area just north of the
+collocated macros stays at 60% density or less.
+
+Known deviations
+----------------
+
+These are deliberate limits of the operations, listed here and in the
+programs' notes, and covered by no test that expects the standard's result:
+
+* HEVC's combined bi-predictive merge candidates are not built.
+* Inside a CTU, availability follows z-order, so the A1 of the second PU of a
+  vertical split reads as unavailable (HEVC AMVP would use it).
+* AVC's 16x8 and 8x16 directional predictions are not built, only the median.
+* AV1: outer rows are kept only for the superblock row above, outer columns not
+  at all, the temporal motion projection is not built, and every spatial
+  candidate starts with weight 2.
