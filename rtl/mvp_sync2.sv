@@ -1,0 +1,20 @@
+// Two-flop synchronizer for an asynchronous level
+module mvp_sync2 (
+    input  logic clk,
+    input  logic d,
+    output logic q_first,
+    output logic q
+);
+
+    logic stage1;
+    logic stage2;
+
+    always_ff @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q_first = stage1;
+    assign q = stage2;
+
+endmodule
