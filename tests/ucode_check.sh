@@ -1,0 +1,58 @@
+#!/bin/sh
+# Assembles the microprograms against the committed image, then each bad source
+set -eu
+cd "$(dirname "$0")/.."
+export LC_ALL=C
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# good sources, in the Makefile's order, must assemble to the committed files
+sources="ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs"
+status=0
+for source in ucode/*.mvs; do
+    case " $sources " in
+        *" $source "*) ;;
+        *) echo "FAIL $source is not assembled"; status=1 ;;
+    esac
+done
+tclsh ucode/mvpasm.tcl -o "$work/mvp_programs" $sources
+for suffix in hex svh; do
+    if cmp -s "$work/mvp_programs.$suffix" "ucode/mvp_programs.$suffix"; then
+        echo "ok   ucode/mvp_programs.$suffix is up to date"
+    else
+        echo "FAIL ucode/mvp_programs.$suffix differs from its sources"
+        status=1
+    fi
+done
+
+# each bad source must fail on the line marked '; error'
+count=0
+for source in tests/cases/ucode_bad_*.mvs; do
+    if [ ! -f "$source" ]; then
+        echo "FAIL no tests/cases/ucode_bad_*.mvs found"
+        exit 1
+    fi
+    count=$((count + 1))
+    line=$(grep -n '; error' "$source" | head -n 1 | cut -d: -f1)
+    if [ -z "$line" ]; then
+        echo "FAIL $source has no line marked '; error'"
+        status=1
+        continue
+    fi
+    code=0
+    tclsh ucode/mvpasm.tcl -o "$work/bad" "$source" 2> "$work/stderr" || code=$?
+    if [ "$code" -ne 1 ]; then
+        echo "FAIL $source: exit status $code, expected 1"
+        status=1
+    elif ! grep -q "^$source:$line: error:" "$work/stderr"; then
+        echo "FAIL $source: no error reported on line $line"
+        cat "$work/stderr"
+        status=1
+    else
+        echo "ok   $(head -n 1 "$work/stderr")"
+    fi
+done
+
+echo "$count bad sources checked"
+exit $status
