@@ -484,7 +484,7 @@ Units, latencies and busy times:
      - memory port and scratch, until the last response
    * - ``SCALE``
      - B
-     - 3 + max(k, 1)
+     - 5 + max(k, 1)
      - until written
      - one lane a cycle: ``k`` is the number of lanes that the mode applies to
    * - ``MVDADD``

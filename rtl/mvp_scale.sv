@@ -1,10 +1,11 @@
 // Motion vector scaling of SCALE, one lane a cycle
 //
 // From the cycle after issue, the lanes that the mode applies to are fed one a cycle, in lane
-// order, through three stages: MV pick and 16384 / td, the distance factor, and the products
-// with their rounding and clip. Each scaled lane is written back into the issue registers, and
-// the whole vector goes out in the cycle after the last one, 3 + max(k, 1) edges after issue for
-// k lanes. With no such lane one empty lane still goes through, which keeps the latency at 4.
+// order, through five stages: MV pick and 16384 / td, tb * tx, the distance factor with its
+// clip, the MV products, and their rounding and clip. Each scaled lane is written back into the
+// issue registers, and the whole vector goes out in the cycle after the last one, 5 + max(k, 1)
+// edges after issue for k lanes. With no such lane one empty lane still goes through, which
+// keeps the latency at 6.
 //
 // A list that is not scaled gets the factor 256, which passes its MV through stage 3
 // unchanged. In AVC direct mode list 1 computes mv0 - mvCol as ((f - 256) * mvCol + r) >> 8,
@@ -228,7 +229,51 @@ module mvp_scale #(
         stage1_fields <= fields;
     end
 
-    // Stage 2: distance factor and MV pick
+    // Stage 2: tb * tx
+
+    logic [1:0][24:0] factor_product;
+
+    for (genvar list = 0; list < 2; list++) begin : g_product
+        assign factor_product[list] = $signed(stage1_tb[list]) * $signed({1'b0, stage1_reciprocal[list]})
+            + 25'sd32;
+    end
+
+    // Stage 2 product registers
+
+    logic                product_valid;
+    logic                product_clk;
+    logic                product_last;
+    logic [LANES-1:0]    product_lane;
+    logic [1:0][24:0]    product_value;
+    logic [1:0]          product_source;
+    logic [1:0]          product_scale;
+    logic [9:0]          product_fields;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            product_valid <= 1'b0;
+        end else begin
+            product_valid <= stage1_valid;
+        end
+    end
+
+    mvp_clock_gate u_product_gate (
+        .clk(clk),
+        .en(stage1_valid),
+        .test_en(scan_en),
+        .gclk(product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        product_last <= stage1_last;
+        product_lane <= stage1_lane;
+        product_value <= factor_product;
+        product_source <= stage1_source;
+        product_scale <= stage1_scale;
+        product_fields <= stage1_fields;
+    end
+
+    // Stage 3: distance factor with its clip, and MV pick
 
     logic [1:0][12:0] factor;
     logic [13:0]      direct_factor;
@@ -236,20 +281,18 @@ module mvp_scale #(
     logic [1:0][31:0] source_mv;
 
     for (genvar list = 0; list < 2; list++) begin : g_factor
-        logic signed [24:0] product;
         logic signed [17:0] quotient;
         logic               over;
         logic               under;
 
-        assign product = $signed(stage1_tb[list]) * $signed({1'b0, stage1_reciprocal[list]}) + 25'sd32;
-        assign quotient = 18'(product >>> 6);
+        assign quotient = 18'($signed(product_value[list]) >>> 6);
 
         // HEVC and AV1 clip to -4096..4095, AVC to -1024..1023
         assign over = !quotient[17] & (avc ? |quotient[16:10] : |quotient[16:12]);
         assign under = quotient[17] & !(avc ? &quotient[16:10] : &quotient[16:12]);
 
         always_comb begin
-            if (!stage1_scale[list]) begin
+            if (!product_scale[list]) begin
                 factor[list] = 13'd256;
             end else if (over) begin
                 factor[list] = avc ? 13'd1023 : 13'd4095;
@@ -268,7 +311,7 @@ module mvp_scale #(
             assign lowered = {quotient[13:8] - 6'd1, quotient[7:0]};
 
             always_comb begin
-                if (!stage1_scale[0]) begin
+                if (!product_scale[0]) begin
                     direct_factor = 14'd0;
                 end else if (over) begin
                     direct_factor = avc ? 14'd767 : 14'd3839;
@@ -281,18 +324,18 @@ module mvp_scale #(
         end
     end
 
-    // The MVs are picked a cycle after the mode word, as stage 3 is the first to need them.
+    // The MVs are picked two cycles after the mode word, as stage 4 is the first to need them.
     always_comb begin
         vectors = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            vectors |= lanes[lane][MV0_X +: 64] & {64{stage1_lane[lane]}};
+            vectors |= lanes[lane][MV0_X +: 64] & {64{product_lane[lane]}};
         end
     end
 
-    assign source_mv[0] = vectors[32 * stage1_source[0] +: 32];
-    assign source_mv[1] = vectors[32 * stage1_source[1] +: 32];
+    assign source_mv[0] = vectors[32 * product_source[0] +: 32];
+    assign source_mv[1] = vectors[32 * product_source[1] +: 32];
 
-    // Stage 2 registers
+    // Stage 3 registers
 
     logic                stage2_valid;
     logic                stage2_clk;
@@ -307,40 +350,34 @@ module mvp_scale #(
         if (rst) begin
             stage2_valid <= 1'b0;
         end else begin
-            stage2_valid <= stage1_valid;
+            stage2_valid <= product_valid;
         end
     end
 
     mvp_clock_gate u_stage2_gate (
         .clk(clk),
-        .en(stage1_valid),
+        .en(product_valid),
         .test_en(scan_en),
         .gclk(stage2_clk)
     );
 
     always_ff @(posedge stage2_clk) begin
-        stage2_last <= stage1_last;
-        stage2_lane <= stage1_lane;
+        stage2_last <= product_last;
+        stage2_lane <= product_lane;
         stage2_factor0 <= factor[0];
         stage2_factor1 <= direct ? direct_factor : {factor[1][12], factor[1]};
         stage2_mv <= source_mv;
-        stage2_fields <= stage1_fields;
+        stage2_fields <= product_fields;
     end
 
-    // Stage 3: scaled MVs
+    // Stage 4: MV products, registered before their clip
 
-    logic [1:0][15:0] list0_mv;
-    logic [1:0][15:0] list1_mv;
+    logic [1:0][20:0] list0_product;
+    logic [1:0][21:0] list1_product;
 
-    for (genvar part = 0; part < 2; part++) begin : g_part
-        logic [20:0] list0_shifted;
-        logic [21:0] list1_shifted;
-        logic        above;
-        logic        below;
-        logic [15:0] collocated;
-        logic [15:0] negated;
-        logic        list0_round_up;
-        logic        list1_round_up;
+    for (genvar part = 0; part < 2; part++) begin : g_multiply
+        logic list0_round_up;
+        logic list1_round_up;
 
         // AVC rounds up; HEVC and AV1 round up on a negative product. The direct
         // difference follows the sign of list 0's product.
@@ -354,7 +391,7 @@ module mvp_scale #(
             .factor(stage2_factor0),
             .mv(stage2_mv[0][16 * part +: 16]),
             .round_up(list0_round_up),
-            .shifted(list0_shifted)
+            .shifted(list0_product[part])
         );
 
         mvp_scale_product #(
@@ -363,8 +400,60 @@ module mvp_scale #(
             .factor(stage2_factor1),
             .mv(stage2_mv[1][16 * part +: 16]),
             .round_up(list1_round_up),
-            .shifted(list1_shifted)
+            .shifted(list1_product[part])
         );
+    end
+
+    // Stage 4 registers
+
+    logic                stage3_valid;
+    logic                stage3_clk;
+    logic                stage3_last;
+    logic [LANES-1:0]    stage3_lane;
+    logic [1:0][20:0]    stage3_list0;
+    logic [1:0][21:0]    stage3_list1;
+    logic [31:0]         stage3_collocated;
+    logic [9:0]          stage3_fields;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            stage3_valid <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+        end
+    end
+
+    mvp_clock_gate u_stage3_gate (
+        .clk(clk),
+        .en(stage2_valid),
+        .test_en(scan_en),
+        .gclk(stage3_clk)
+    );
+
+    always_ff @(posedge stage3_clk) begin
+        stage3_last <= stage2_last;
+        stage3_lane <= stage2_lane;
+        stage3_list0 <= list0_product;
+        stage3_list1 <= list1_product;
+        stage3_collocated <= stage2_mv[1];
+        stage3_fields <= stage2_fields;
+    end
+
+    // Stage 5: clip and direct difference
+
+    logic [1:0][15:0] list0_mv;
+    logic [1:0][15:0] list1_mv;
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+        logic [20:0] list0_shifted;
+        logic [21:0] list1_shifted;
+        logic        above;
+        logic        below;
+        logic [15:0] collocated;
+        logic [15:0] negated;
+
+        assign list0_shifted = stage3_list0[part];
+        assign list1_shifted = stage3_list1[part];
 
         // List 0 clip
         assign above = !list0_shifted[20] & (|list0_shifted[19:15]);
@@ -382,7 +471,7 @@ module mvp_scale #(
 
         // List 1 clip, or the direct difference modulo 2^16. When mv0 clips, the
         // difference is taken from the clipped value: 32767 - mvCol or -32768 - mvCol.
-        assign collocated = stage2_mv[1][16 * part +: 16];
+        assign collocated = stage3_collocated[16 * part +: 16];
         assign negated = -collocated;
 
         always_comb begin
@@ -404,8 +493,8 @@ module mvp_scale #(
         end
     end
 
-    assign update_data = {stage2_fields, list1_mv[1], list1_mv[0], list0_mv[1], list0_mv[0]};
-    assign update_lanes = stage2_valid ? stage2_lane : '0;
+    assign update_data = {stage3_fields, list1_mv[1], list1_mv[0], list0_mv[1], list0_mv[0]};
+    assign update_lanes = stage3_valid ? stage3_lane : '0;
 
     // Write-back once the last lane is in place, with busy up to it
 
@@ -414,7 +503,7 @@ module mvp_scale #(
             wb_valid <= 1'b0;
             busy <= 1'b0;
         end else begin
-            wb_valid <= stage2_valid & stage2_last;
+            wb_valid <= stage3_valid & stage3_last;
             busy <= issue | (busy & !wb_valid);
         end
     end

@@ -2,7 +2,6 @@
 module mvp_sync2 (
     input  logic clk,
     input  logic d,
-    output logic q_first,
     output logic q
 );
 
@@ -14,7 +13,6 @@ module mvp_sync2 (
         stage2 <= stage1;
     end
 
-    assign q_first = stage1;
     assign q = stage2;
 
 endmodule
