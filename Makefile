@@ -1,0 +1,29 @@
+# Eglantine-MVP build
+#
+# Every result is rebuilt from committed files into build/. A stage is redone
+# when the content of its inputs changes (stamp files hold input hashes).
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all ci test ucode bench lock signoff early checks clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# microcode image
+ucode:
+	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
+
+# function checks on the RTL
+bench:
+	signoff run signoff/mvp.toml --only lock,design,bench
+
+ci:
+	bash .ci/checks.sh
+
+clean:
+	rm -rf $(BUILD)/*
