@@ -75,7 +75,8 @@ set_keep_hierarchy -all -across
 set_thread_count 4
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt

@@ -1,5 +1,5 @@
-# Tool commands of the flow. Every step's script is tool-neutral; only this file and
-# tools/synth.tcl name the tools.
+# Tool commands of the flow. Every step's script is tool-neutral; only the files in
+# tools/ name the tools.
 
 THREADS ?= 4
 
@@ -11,3 +11,6 @@ LAYOUT := laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # Sign-off
 SIGNOFF := signoff
+
+# Equivalence: gatesyn writes the reference and eqcheck proves the placed netlist
+include tools/equivalence.mk
