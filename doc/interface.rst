@@ -368,8 +368,11 @@ reset pin falls is in flight: it may or may not have taken effect.
    * - ``rst_n`` and ``lite_rst_n`` both low (power-on)
      - The divider is held, so ``clk_lite`` stops. Every register with a reset
        takes it. ``lite_live`` is 0, which holds ``s_axil_awready``,
-       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low. The SoC must
-       apply this at power-on.
+       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low from the third
+       rising ``clk`` edge after both pins are low (two synchronizer stages and
+       the register). Every other control output (valids, readies, ``WLAST``,
+       ``WSTRB``) is known from the fourth. The SoC must apply this at power-on
+       for at least eight ``clk`` cycles.
    * - ``rst_n`` alone
      - The sequencer stops (``STATUS.run`` 0) and in-flight PUs are dropped:
        the record FIFO, the result FIFO and all unit pipelines are emptied.

@@ -365,6 +365,15 @@ module mvp_axi_manager (
     always_ff @(posedge clk) begin
         if (w_load) begin
             w_data_q <= wbuf[wbuf_read_ptr];
+        end
+    end
+
+    // WLAST and WSTRB are control outputs, so they are known from reset on
+    always_ff @(posedge clk) begin
+        if (por_rst) begin
+            w_last_q <= 1'b0;
+            w_strobe_q <= 1'b1;
+        end else if (w_load) begin
             w_last_q <= w_to_load == 5'd1;
             w_strobe_q <= !discard;
         end
