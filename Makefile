@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # microcode image
 ucode:
