@@ -95,8 +95,9 @@ Limits, errors and mode changes
      - ``ed_ready`` loaded at the second edge after the reset pin falls is
        still 1 when the domain enters reset, so a record is taken and lost.
      - medium
-     - Port handshake registers take their reset from the synchronizer's first
-       stage; transfers in the two cycles after the pin falls are in flight.
+     - Port handshake registers take their reset from the synchronizer's
+       output and the rest of the domain one register later; transfers at the
+       first three edges after the pin falls are in flight.
      - ``reset_core``: ``l3_ready_drops``
    * - L4
      - td = 0 has no reciprocal; HEVC and AVC round and clip differently;

@@ -355,10 +355,12 @@ ends with a ``clk_lite`` rising edge, so the SoC can align its own 425 MHz side.
 
 Both resets are synchronized on ``clk`` by two flip-flops. Every flip-flop has a
 synchronous reset or none. The handshake registers of each port take their reset
-from the synchronizer's first stage, so ``ed_ready``, ``mc_valid`` and the
-AXI4-Lite readies fall one cycle before their domain enters reset, and rise no
-earlier than it leaves it. A transfer made in the two ``clk`` cycles after a
-reset pin falls is in flight: it may or may not have taken effect.
+from the synchronizer's output, and the rest of their domain one register later,
+so ``ed_ready``, ``mc_valid`` and the AXI4-Lite readies fall one cycle before
+their domain enters reset, and rise no earlier than it leaves it. A transfer made
+at any of the first three rising ``clk`` edges after a reset pin falls is in
+flight: it may or may not have taken effect. From the fourth edge on, no port
+accepts a transfer.
 
 .. list-table::
    :header-rows: 1

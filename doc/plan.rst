@@ -196,10 +196,12 @@ change the base addresses or distances under a running program.
 
 Every flip-flop has a synchronous reset or none, because ASAP7's scan flops
 have no asynchronous reset. The handshake registers at each port take their
-reset from the synchronizer's first stage, so the readies fall one cycle before
-the domain enters reset. A record offered in the two cycles after the reset pin
-falls is in flight: the two synchronizer cycles leave it open whether it was
-taken.
+reset from the synchronizer's output, and the rest of the domain one register
+later, so the readies fall one cycle before the domain enters reset. A record
+offered at the first three edges after the reset pin falls is in flight: the
+synchronizer and the handshake register leave it open whether it was taken.
+The handshake reset is not tapped from the synchronizer's first stage, because
+a synchronizer stage must feed nothing but the next one.
 
 Throughput
 ----------
