@@ -1,0 +1,50 @@
+Runs
+====
+
+Each run that decided something, in order. Figures are from the run's own
+reports; setup is at SS with ideal clocks before the clock tree. A record of
+each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``r01_first_synthesis``
+     - working tree before 8c524d1
+     - synthesis
+     - 83,257
+     - 
+     - 
+     - not run
+     - 
+     - 
+     - not recorded
+   * - ``r02_first_placement``
+     - 8c524d1, flow of 99a7474
+     - global placement
+     - 83,030
+     - -179.9
+     - -1,354
+     - not run
+     - not run
+     - not run
+     - 14,484
+   * - ``r03_placement``
+     - c0b4507, flow of 99a7474
+     - global placement
+     - 84,524
+     - -22.4
+     - -32.2
+     - not run
+     - not run
+     - not run
+     - 14,591
