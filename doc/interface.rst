@@ -357,10 +357,12 @@ Both resets are synchronized on ``clk`` by two flip-flops. Every flip-flop has a
 synchronous reset or none. The handshake registers of each port take their reset
 from the synchronizer's output, and the rest of their domain one register later,
 so ``ed_ready``, ``mc_valid`` and the AXI4-Lite readies fall one cycle before
-their domain enters reset, and rise no earlier than it leaves it. A transfer made
-at any of the first three rising ``clk`` edges after a reset pin falls is in
-flight: it may or may not have taken effect. From the fourth edge on, no port
-accepts a transfer.
+their domain enters reset, and rise no earlier than it leaves it. Counting the
+rising ``clk`` edges from the first that samples the reset pin low, a transfer
+on ``ed_`` or ``mc_`` at edges 1 to 3 is in flight: it may or may not have taken
+effect. From edge 4 on, ``ed_ready`` and ``mc_valid`` are low. The AXI4-Lite
+handshake outputs follow at the next ``clk_lite`` edge, so a Lite transfer at
+edges 1 to 4 is in flight, and they are low from edge 5 on.
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +372,11 @@ accepts a transfer.
    * - ``rst_n`` and ``lite_rst_n`` both low (power-on)
      - The divider is held, so ``clk_lite`` stops. Every register with a reset
        takes it. ``lite_live`` is 0, which holds ``s_axil_awready``,
-       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low from the third
-       rising ``clk`` edge after both pins are low (two synchronizer stages and
+       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low once the third
+       edge that samples both pins low has passed (two synchronizer stages and
        the register). Every other control output (valids, readies, ``WLAST``,
-       ``WSTRB``) is known from the fourth. The SoC must apply this at power-on
-       for at least eight ``clk`` cycles.
+       ``WSTRB``, ``lite_phase``) is known once the fourth has passed. The SoC
+       must apply this at power-on for at least eight ``clk`` cycles.
    * - ``rst_n`` alone
      - The sequencer stops (``STATUS.run`` 0) and in-flight PUs are dropped:
        the record FIFO, the result FIFO and all unit pipelines are emptied.
