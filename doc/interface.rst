@@ -240,8 +240,8 @@ and ``X0`` and ``ctu_row`` those of the last CTU record.
 Registers
 ---------
 
-The registers sit on the AXI4-Lite port. Accesses are 32 bits wide and
-``WSTRB`` is ignored. Reads of unmapped addresses return 0 with SLVERR, and
+The registers sit on the AXI4-Lite port. Accesses are 32 bits wide, and
+``WSTRB``, ``AWPROT`` and ``ARPROT`` are ignored. Reads of unmapped addresses return 0 with SLVERR, and
 writes to them, or to read-only registers, change nothing and return SLVERR.
 
 .. list-table::

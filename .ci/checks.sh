@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Every CI check in turn; a check that cannot run counts as failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+report() {
+    local name=$1
+    local status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED, last lines of build/ci/$name.log:"
+        tail -n 40 "build/ci/$name.log"
+    fi
+}
+
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    "$@" > "build/ci/$name.log" 2>&1
+    report "$name" $?
+}
+
+# installed tools
+check tools bash tools/require_tools.sh
+
+# microcode image and its assembler
+check ucode bash tests/ucode_check.sh
+
+# lock, design.json, bench and mutants on the RTL, beside the layout steps
+echo "=== function: signoff run --only lock,design,bench,mutants (in the background)"
+signoff run signoff/mvp.toml --only lock,design,bench,mutants --out build/signoff/ci-function \
+    > build/ci/function.log 2>&1 &
+function_job=$!
+
+# synthesis, floorplan, scan swap and global placement
+check place make place
+
+# placed design against the floorplan and scan targets, and the check's bad case
+check floorplan make check-floorplan
+check floorplan-bad make check-floorplan-bad
+
+# last netlist of the flow against the RTL
+check equivalence make equivalence
+
+# scan chains flushed in simulation, SLVT share, four-state reset, with their bad cases
+check scan-flush make scan-flush
+check scan-flush-bad make scan-flush-bad
+check slvt make slvt
+check slvt-bad make slvt-bad
+check reset-x make reset-x
+check reset-x-bad make reset-x-bad
+
+# constraints and taps on the placed DEF
+check early make early
+
+wait "$function_job"
+report function $?
+tail -n 5 build/ci/function.log
+
+echo "failed checks: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
