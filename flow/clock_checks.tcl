@@ -42,7 +42,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "SPEF [file tail $spef]"
 } elseif {$clock_wire ne "NULL"} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     set parasitics "extracted from the routed layout"
 } else {
     set_wire_rc -clock -layer M5

@@ -6,11 +6,12 @@ RTL_LIST ?= rtl/files.f
 NETLIST := $(SYNTH_DIR)/mvp_top.v
 STAGE := scripts/run_stage.sh
 FLOW_SCRIPTS := flow/settings.tcl flow/libs.tcl tools/tools.mk
+LATE_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/settings.tcl tools/tools.mk
 
 export FLOW_DIR
 export SYNTH_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place early checks check-floorplan check-floorplan-bad count-cells
+.PHONY: synth floorplan place cts route final gds early checks check-floorplan check-floorplan-bad count-cells
 
 synth:
 	$(STAGE) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.log "$(NETLIST)" \
@@ -31,6 +32,40 @@ place: floorplan
 	    -- $(FLOW_DIR)/2_floorplan.odb constraints/mvp_func.sdc flow/place.tcl flow/scan.tcl flow/report_paths.tcl $(FLOW_SCRIPTS) \
 	    -- $(LAYOUT) flow/place.tcl
 	@grep -E '^(scan|paths|worst slack|tns)' $(FLOW_DIR)/logs/3_place.log
+
+cts: place
+	$(STAGE) $(FLOW_DIR)/4_cts.stamp $(FLOW_DIR)/logs/4_cts.log "$(FLOW_DIR)/4_cts.odb" \
+	    -- $(FLOW_DIR)/3_place.odb constraints/mvp_func.sdc flow/cts.tcl $(LATE_SCRIPTS) \
+	    -- $(LAYOUT) flow/cts.tcl
+	@grep -E '^(sram clock|4_cts)' $(FLOW_DIR)/logs/4_cts.log
+
+route: cts
+	$(STAGE) $(FLOW_DIR)/5_route.stamp $(FLOW_DIR)/logs/5_route.log "$(FLOW_DIR)/5_route.odb" \
+	    -- $(FLOW_DIR)/4_cts.odb constraints/mvp_func.sdc flow/route.tcl $(LATE_SCRIPTS) \
+	    -- $(LAYOUT) flow/route.tcl
+	@grep -E '^5_|GRT-9011|^Total +[0-9]' $(FLOW_DIR)/logs/5_route.log
+
+final: route
+	$(STAGE) $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/logs/6_final.log "$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def" \
+	    -- $(FLOW_DIR)/5_route.odb constraints/mvp_func.sdc flow/final.tcl $(LATE_SCRIPTS) \
+	    -- $(LAYOUT) flow/final.tcl
+	@grep -E '^6_final' $(FLOW_DIR)/logs/6_final.log
+
+# The GDS keeps every cell as an instance of its own layout; the SRAM models have none.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+gds: final
+	$(STAGE) $(FLOW_DIR)/6_final_gds.stamp $(FLOW_DIR)/logs/6_final_gds.log "$(FLOW_DIR)/6_final.gds" \
+	    -- $(FLOW_DIR)/6_final.def flow/merge_gds.py \
+	    -- $(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	        --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+	        --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	        --allow-empty 'fake(ram|regfile).*' --top mvp_top --output $(FLOW_DIR)/6_final.gds
+	@cat $(FLOW_DIR)/logs/6_final_gds.log
+	$(STAGE) $(FLOW_DIR)/6_final_image.stamp $(FLOW_DIR)/logs/6_final_image.log "$(FLOW_DIR)/reports/layout.png" \
+	    -- $(FLOW_DIR)/6_final.def flow/image.tcl \
+	    -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
 
 early: place
 	$(SIGNOFF) run signoff/mvp.toml --early $(FLOW_DIR)/3_place.def
