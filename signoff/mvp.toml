@@ -43,12 +43,6 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter two-flop synchronizers on clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops are chain members and the reset pins are held"
-
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]

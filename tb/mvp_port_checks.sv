@@ -48,6 +48,9 @@ module mvp_port_checks
   int     core_last_low;
   int     lite_last_low;
   int     checks_run;
+  int     since_power_on;
+  logic [4:0] lite_handshake;
+  logic [4:0] last_lite_handshake;
 
   initial begin
     core_low_edges = 0;
@@ -61,6 +64,7 @@ module mvp_port_checks
     r_waiting = 1'b0;
     core_last_low = 0;
     lite_last_low = 0;
+    since_power_on = 0;
   end
 
   // Between edges too, the Lite handshake outputs stay low once the Lite reset has reached them
@@ -134,6 +138,17 @@ module mvp_port_checks
       if (!env.run_written && (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0
                                || mc_valid !== 1'b0) && (power_on_edges >= 5 || env.cycle > 8))
         env.fail("a manager valid or mc_valid before any CTRL.run write");
+
+      // Lite handshake outputs move only at clk_lite edges, power-on aside, where they fall at once
+      if (rst_n !== 1'b1 && lite_rst_n !== 1'b1)
+        since_power_on = 0;
+      else
+        since_power_on++;
+      lite_handshake = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+      if (since_power_on > 6 && last_phase === 1'b0 && lite_handshake !== last_lite_handshake)
+        env.fail($sformatf("Lite handshake outputs went from %b to %b at a clk edge that is no clk_lite edge",
+                           last_lite_handshake, lite_handshake));
+      last_lite_handshake = lite_handshake;
 
       // The divider alternates from its first high cycle, except while both resets hold it
       if (rst_n === 1'b1 || lite_rst_n === 1'b1) begin

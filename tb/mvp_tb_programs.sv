@@ -319,4 +319,82 @@ package mvp_tb_programs;
     return p;
   endfunction
 
+  // Paints stores with the PU's own lists and references: zero predictors plus the MVDs
+  function automatic tb_program painter(int base);
+    tb_program p = new(base);
+    dispatch(p);
+    p.label("ctu");
+    p.add_to("main", op_seed(), 0, 0, ctl_jump(0));
+    p.label("pu");
+    p.add(op_gather(0, 0, P_ZERO));
+    p.add(0, 0, op_select(1, 0, 0, 1));
+    p.add(0, op_mvdadd(2, 1, 1'b0));
+    p.add_to("main", op_store(2), 0, op_send(2), ctl_jump(0));
+    p.finish();
+    return p;
+  endfunction
+
+  // Every lane of va sent on its own, through V3
+  function automatic void send_lanes(tb_program p, int va);
+    for (int lane = 0; lane < 8; lane++) begin
+      p.add(0, 0, op_select(3, va, va, 2, lane));
+      p.add(0, 0, op_send(3));
+    end
+  endfunction
+
+  // List operations on the above row: single prune pairs, compaction from lane 5, a sort of
+  // lane 0 alone, concatenation behind an empty list, list-1 median, then a run of SENDs
+  function automatic tb_program list_probe(int base);
+    tb_program p = new(base);
+    dispatch(p);
+    p.label("ctu");
+    p.add_to("main", op_seed(), 0, 0, ctl_jump(0));
+    p.label("pu");
+    p.add(op_gather(0, 0, P_ABOVE + 0, P_ABOVE + 1, P_ABOVE + 2, P_ABOVE + 3));
+    p.add(op_gather(0, 1, P_ABOVE + 4, P_ABOVE + 5, P_ABOVE + 6, P_ABOVE + 7));
+    p.add(0, 0, 0, ctl_setmask(pair_bit(0, 7)));
+    p.add(0, 0, op_prune(1, 0));
+    send_lanes(p, 1);
+    p.add(0, 0, 0, ctl_setmask(pair_bit(3, 7)));
+    p.add(0, 0, op_prune(1, 0));
+    send_lanes(p, 1);
+    p.add(0, 0, 0, ctl_setmask(pair_bit(2, 6)));
+    p.add(0, 0, op_prune(1, 0));
+    send_lanes(p, 1);
+    p.add(0, 0, 0, ctl_setmask(0));
+    p.add(0, 0, op_prune(1, 0));
+    send_lanes(p, 1);
+
+    p.add(op_gather(1, 0, P_NONE));
+    p.add(op_gather(1, 1, P_NONE, P_ABOVE + 5));
+    p.add(0, 0, op_prune(2, 1));
+    send_lanes(p, 2);
+    p.add(op_gather(1, 0, P_NONE, P_ABOVE + 1));
+    p.add(0, 0, op_sort(2, 1, 0, 0));
+    send_lanes(p, 2);
+    p.add(0, 0, op_clear(2));
+    p.add(0, 0, op_concat(1, 2, 0));
+    send_lanes(p, 1);
+
+    p.add(op_gather(2, 0, P_ABOVE + 4, P_ABOVE + 5, P_ABOVE + 6, P_NONE));
+    p.add(0, 0, op_median(1, 2, 1, 1'b0));
+    for (int k = 0; k < 12; k++)
+      p.add(0, 0, op_send(k % 3));
+    p.add_to("main", 0, 0, op_send(1), ctl_jump(0));
+    p.finish();
+    return p;
+  endfunction
+
+  // Twelve SENDs in consecutive words behind a SYNC
+  function automatic tb_program send_run(int base);
+    tb_program p = new(base);
+    p.add(op_gather(0, 0, P_ZERO, P_ZERO));
+    p.add(0, 0, 0, ctl_sync());
+    for (int k = 0; k < 12; k++)
+      p.add(0, 0, op_send(0));
+    p.add(0, 0, 0, ctl_halt());
+    p.finish();
+    return p;
+  endfunction
+
 endpackage

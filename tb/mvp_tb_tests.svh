@@ -15,9 +15,13 @@
     for (int row = first_row; row < first_row + rows; row++)
       for (int c = 0; c < ctus; c++) begin
         bit flush = !(row == 0 && c == 0);
-        records.push_back(make_record(ctu_header(c * size, row, 1'b1, 1'b1, flush),
+        // The collocated halves swap, and the next window's fill starts, once per window of
+        // 512 pixels (128 units), as a decoder runs the ping-pong.
+        bit window = (c * size) % 128 == 0;
+        records.push_back(make_record(ctu_header(c * size, row, window, window, flush),
                                       ctu_payload(0, fill, flush ? wb : 0)));
-        fill++;
+        if (window)
+          fill++;
         if (flush)
           wb++;
         if (uniform) begin
@@ -61,10 +65,13 @@
     wait_quiet();
     case_end();
 
+    // The throughput target counts PUs that build 8-candidate lists: merge PUs, with a few
+    // intra PUs among them. AMVP PUs build 2-candidate lists, and a mixed row is measured
+    // after it for information.
     case_begin("workload_second_row");
     records.delete();
     env.first_beat_seen = 1'b0;
-    hevc_rows(records, 1, 1, 5, 3, 1'b1, 50, 4);
+    hevc_rows(records, 1, 1, 5, 3, 1'b1, 100, 4);
     foreach (records[i])
       if (records[i].header[63:60] == 4'd1)
         pus++;
@@ -76,9 +83,24 @@
     $display("FIGURE lanes %0d", LANES);
     case_end();
 
+    case_begin("workload_mixed_row");
+    records.delete();
+    pus = 0;
+    env.first_beat_seen = 1'b0;
+    hevc_rows(records, 2, 1, 6, 7, 1'b1, 50, 4);
+    foreach (records[i])
+      if (records[i].header[63:60] == 4'd1)
+        pus++;
+    feed(records);
+    wait_quiet();
+    cycles = env.last_result_cycle - env.first_beat_cycle + 1;
+    $display("%0d PUs in %0d cycles", pus, cycles);
+    $display("FIGURE mixed_cycles_per_pu %0.2f", real'(cycles) / real'(pus));
+    case_end();
+
     case_begin("O5_no_bank_conflict");
     records.delete();
-    records.push_back(make_record(ctu_header(0, 2, 1'b0, 1'b0, 1'b1), ctu_payload(0, 0, 7)));
+    records.push_back(make_record(ctu_header(0, 3, 1'b0, 1'b0, 1'b1), ctu_payload(0, 0, 11)));
     records.push_back(end_record());
     feed(records);
     wait_quiet();
@@ -588,6 +610,58 @@
     check_status("error bits cleared by a start");
     stop_core();
     case_end();
+
+    // Both halves hold block 3 before a third fill of it is cut short, so the half swapped
+    // in after the reset, with no fill behind it, is known whatever part of it was rewritten.
+    case_begin("L1_swap_after_a_reset_in_a_fill");
+    env.r_delay_min = 2;
+    env.r_delay_max = 2;
+    env.r_gap_percent = 0;
+    env.ar_ready_percent = 100;
+    env.aw_ready_percent = 100;
+    env.w_ready_percent = 100;
+    start_ucode(int'(UC_HEVC));
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0, 1'b1), ctu_payload(0, 3, 0)));
+    records.push_back(make_record(ctu_header(0, 0, 1'b1, 1'b1), ctu_payload(0, 3, 0)));
+    feed(records);
+    wait_quiet();
+    env.r_delay_min = 100;
+    env.r_delay_max = 100;
+    env.r_gap_percent = 30;
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0, 1'b1), ctu_payload(0, 3, 0)));
+    feed(records);
+    base = r_beats;
+    while (r_beats < base + 8)
+      @(sampled);
+    rst_n <= 1'b0;
+    repeat (3) @(sampled);
+    env.model.core_reset();
+    repeat (10) @(sampled);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0, 1'b0, 1'b1), ctu_payload(0, 0, 0)));
+    records.push_back(make_record(pu_header(0, 0, 15, 15), mvd_payload(77, -66)));
+    records.push_back(end_record());
+    foreach (records[i]) begin
+      env.beats.push_back(records[i].header);
+      env.beats.push_back(records[i].payload);
+    end
+    @(sampled);
+    rst_n <= 1'b1;
+    env.model.mem = env.mem.copy();
+    base = env.results_seen;
+    lite_write(R_CTRL, 32'd1, OKAY, 1'b1);
+    env.model.start(9'(UC_HEVC), config_word(), 32'(cfg_width), cfg_col_base, cfg_wb_base, cfg_row_base, cfg_dist);
+    foreach (records[i])
+      env.model.push_record(records[i].header, records[i].payload);
+    env.model.run();
+    wait_quiet(20000);
+    if (env.results_seen != base + 1)
+      env.fail($sformatf("%0d results behind the swap, expected 1", env.results_seen - base));
+    check_status("after the swap");
+    stop_core();
+    case_end();
   endtask
 
   // Directed programs of our own: hazards, word errors, branches, bank conflict, fill and swap
@@ -597,6 +671,16 @@
     tb_program  conflict = bank_conflict(240);
     tb_program  fills = fill_swap(300);
     tb_program  jumps = branches(470);
+    tb_program  painting = painter(0);
+    tb_program  probe = list_probe(16);
+    tb_program  corner_program = neighbour(200);
+    tb_program  sends = send_run(230);
+    int         streak;
+    int         longest;
+    int         polls;
+    int         paint_use [8][2];
+    int         paint_ref [8][2];
+    int         paint_mv [8][2];
     int         first;
     lane_t      unit;
     watchdog_cycles = 80000;
@@ -702,12 +786,93 @@
     wait_quiet();
     check_status("after the branches");
     case_end();
+
+    // Eight columns of the above row painted, lanes 0, 1, 3 and 7 equal on list 0, lanes 2 and 6
+    // equal on both lists, and lanes 4, 5 and 6 a list-1 median with one neighbour on reference 1
+    case_begin("list_operations_on_painted_lanes");
+    load_program(painting);
+    load_program(probe);
+    paint_use = '{'{1, 0}, '{1, 0}, '{1, 1}, '{1, 0}, '{1, 1}, '{1, 1}, '{1, 1}, '{1, 0}};
+    paint_ref = '{'{2, 0}, '{2, 0}, '{1, 0}, '{2, 0}, '{0, 1}, '{1, 0}, '{1, 0}, '{2, 0}};
+    paint_mv = '{'{11, 0}, '{11, 0}, '{21, 7}, '{11, 0}, '{41, 100}, '{51, 5}, '{21, 7}, '{11, 0}};
+    start_core(0);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0), ctu_payload()));
+    for (int k = 0; k < 8; k++)
+      records.push_back(make_record(pu_header(2*k, 0, 1, 15, 1'b0, 0, 1'b0, 1'b0, paint_use[k][0], paint_use[k][1],
+                                              paint_ref[k][0], paint_ref[k][1]),
+                                    mvd_payload(paint_mv[k][0], -paint_mv[k][0], paint_mv[k][1], paint_mv[k][1])));
+    feed(records);
+    wait_quiet();
+    stop_core();
+    env.ready_percent = 30;
+    first = env.results_seen;
+    start_core(probe.base);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 1), ctu_payload()));
+    records.push_back(make_record(pu_header(0, 0, 15, 0, 1'b0, 0, 1'b0, 1'b0, 1'b1, 1'b1, 0, 1), mvd_payload()));
+    records.push_back(make_record(pu_header(0, 2, 1, 1, 1'b0, 0, 1'b0, 1'b0, 1'b1, 1'b1, 0, 1), mvd_payload()));
+    feed(records);
+    wait_quiet();
+    expect_mv(first + 7, 0, 0, 0, "lane 7 dropped by the pair (0, 7)");
+    expect_mv(first + 31, 0, 11, -11, "lane 7 kept with the pair (1, 7) off");
+    expect_mv(first + 32, 0, 51, -51, "lane 5 compacted to lane 0");
+    expect_mv(first + 57, 1, 100, 100, "list-1 median from the one neighbour on reference 1");
+    check_status("after the list operations");
+    stop_core();
+    env.ready_percent = 100;
+    case_end();
+
+    // A 4x4 PU on the diagonal of entry 50, then the PU whose above-left unit it is
+    case_begin("above_left_entry_50");
+    load_program(corner_program);
+    start_core(200);
+    first = env.results_seen;
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 2), ctu_payload()));
+    records.push_back(make_record(pu_header(0, 14, 0, 0), mvd_payload(321, -123)));
+    records.push_back(make_record(pu_header(1, 15, 0, 0), mvd_payload(5, 5)));
+    feed(records);
+    wait_quiet();
+    expect_mv(first + 2, 0, 321, -123, "above-left entry 50 after the store");
+    check_status("after the above-left case");
+    stop_core();
+    case_end();
+
+    // With mc_ready high the FIFO always has room, so back-to-back SENDs never wait
+    case_begin("sends_at_full_rate");
+    load_program(sends);
+    first = env.results_seen;
+    streak = 0;
+    longest = 0;
+    start_core(230);
+    polls = 0;
+    while (env.results_seen < first + 12 && polls < 2000) begin
+      @(sampled);
+      polls++;
+      if (mc_valid_sampled === 1'b1 && mc_ready_sampled === 1'b1) begin
+        streak++;
+        if (streak > longest)
+          longest = streak;
+      end else begin
+        streak = 0;
+      end
+    end
+    wait_quiet();
+    if (longest < 12)
+      env.fail($sformatf("twelve SENDs in a row left in runs of at most %0d cycles", longest));
+    check_status("after the SEND run");
+    case_end();
   endtask
 
   // Neighbour stores: above-left per PU (O2), CTU corner (review 3), HEVC pruning (O1), limits (L4)
   task automatic test_neighbours();
     tb_record_t records [$];
     tb_program  corner_program = neighbour(200);
+    tb_program  sends = send_run(230);
+    int         streak;
+    int         longest;
+    int         polls;
     tb_program  limit_program = limits(260);
     int         map_mv [32][128][2];
     bit         map_avail [32][128];
