@@ -389,26 +389,28 @@ is about 22 bumps per rail, about 5 mA each. The static drop must stay within
      - Grid that meets it
    * - M9 and M8 spreading from a pad
      - 8
-     - 1.6 um straps, M9 at 8 um per rail pair, M8 at 8 um
+     - 1.6 um straps, each rail every 20 um on both layers, so that each pad
+       covers one strap of its own rail
    * - stack from M8 to M5
      - 5
-     - M7 0.544 um straps, arrays of vias at every crossing
+     - M7 0.544 um straps every 20 um, via arrays at every crossing
    * - M5 to the macros' M4 pins and the M2 rails
      - 5
-     - M5 straps at 2.16 um pitch, denser over macro rows
+     - M5 and M6 straps every 10.8 um, M5 every 2.16 um over the macros
    * - M1 and M2 followpins
      - 1
-     - rails fed every 2.16 um
+     - rails fed every 10.8 um
    * - margin
      - 2
      - 
 
 A 1.6 um M9 strap at 0.4 ohm a square has 0.25 ohm/um, and carrying half a
-bump's 5 mA for 10 um costs about 6 mV, so the M9 pitch is chosen to put at
-least two straps of each rail under every pad. The followpin term is small: a
-row at 2.6 W/mm2 draws under 1 uA/um, which gives 0.02 mV between rail taps
-2.16 um apart. The figure that counts is sign-off's IR check on the first
-routed layout.
+bump's 5 mA for 10 um costs about 6 mV, so each pad sits over a strap of its own
+rail and the M8 straps beneath spread its current both ways. The followpin term
+is small: a row at 2.6 W/mm2 draws under 1 uA/um, which gives well under 1 mV
+between rail taps 10.8 um apart. The figure that counts is sign-off's IR check on
+the routed layout, fed at the bumps that ``scripts/bumps.py`` places over the
+straps (``signoff/mvp.power.toml``).
 
 Test
 ----
