@@ -4,9 +4,9 @@ Design review
 The implementation plan was reviewed before design work by reviewers who had
 only the requirements and the plan, and a second time later on the same terms.
 Each finding below was worked through a concrete case. The plan and the
-specification carry every fix, and the last column names the bench case
-(``CASE`` lines of ``tb/mvp_tb.sv``, run with ``+test=NAME``) or the layout run
-that covers it.
+specification carry every fix, and the last column names the bench case (the
+``CASE`` lines that the testbench prints, in the run ``+test=NAME``) or the run
+that covers it. Every named case passes in the bench check at commit 06c6341.
 
 Ordinary operation
 ------------------
@@ -27,15 +27,15 @@ Ordinary operation
      - high
      - ``PRUNE`` compares only the pairs of a program-loaded pair mask, and has
        a weight-accumulate mode.
-     - ``hevc``: ``o1_amvp_uniform``, ``o1_merge_uniform``; ``av1``:
-       ``o1_av1_duplicates``
+     - ``neighbours``: ``O1_uniform_motion_amvp``, ``O1_uniform_motion_merge``;
+       ``av1``: ``review5_av1_program_weights``
    * - O2
      - In a 16x16 quad of 8x8 PUs a, b, c, d, PU d needs a's unit (1, 1), but b
        and c have overwritten the left-column and above-row entries.
      - high
      - Above-left store indexed by ``x - y``, seeded at CTU start and written
        by every PU.
-     - ``hevc``: ``o2_quadtree_b2``
+     - ``neighbours``: ``O2_above_left_of_every_PU``, ``O2_hevc_merge_b2``
    * - O3
      - ``PRUNE`` of PU b issues at t and ``GATHER`` of PU c at t + 1 because
        units and memories are free; c reads column 2 before b's MV is stored.
@@ -43,7 +43,8 @@ Ordinary operation
      - high
      - Pending bits for each vector register and for the neighbour write-back,
        checked at issue.
-     - ``hevc``: ``o3_zorder_chain``; ``hazards``: ``o3_raw_gather_scale``
+     - ``neighbours``: ``O3_chain_of_stored_neighbours``; ``hazards``:
+       ``O3_dependent_chain_at_full_rate``, ``store_and_gather_order``
    * - O4
      - An AV1 block on the superblock's top row scans rows -3 and -5 of the
        superblock row above, which no store holds; 128x128 superblocks need 32
@@ -53,7 +54,9 @@ Ordinary operation
        saved and loaded over AXI4 per superblock; a 32-entry left column. Outer
        rows inside a superblock and outer columns are not kept (a listed
        deviation).
-     - ``av1``: ``o4_outer_rows``
+     - ``av1``: ``O4_outer_rows_and_left_column_own_program``,
+       ``O4_av1_program_one_superblock_per_row``,
+       ``O4_av1_program_two_superblocks_per_row``
    * - O5
      - A 16x16 PU reads B2 at ``x4 - 1`` and B1 at ``x4 + 3``, one bank under a
        ``c mod 4`` map; AVC's B and C collide likewise; the collocated centre
@@ -62,8 +65,8 @@ Ordinary operation
      - B2 and D come from the above-left store, columns map to banks as
        ``(c + c div 4) mod 4``, and the two collocated reads take consecutive
        cycles.
-     - ``workload``: ``STATUS`` bit 5 stays 0; ``hazards``: ``o5_bank_conflict``
-       (a conflicting gather sets it)
+     - ``workload``: ``O5_no_bank_conflict`` (``STATUS`` bit 5 stays 0);
+       ``hazards``: ``bank_conflict_bit`` (a conflicting gather sets it)
 
 Limits, errors and mode changes
 -------------------------------
@@ -83,14 +86,16 @@ Limits, errors and mode changes
      - high
      - The AXI4 manager drains on a core reset alone, and its transaction state
        is reset only at power-on.
-     - ``axi``: ``l1_reset_mid_burst``
+     - ``axi_drain``: ``L1_reset_in_a_read_burst``,
+       ``L1_reset_in_a_write_burst``, ``L1_swap_after_a_reset_in_a_fill``
    * - L2
      - At power-on the divider is held, so ``clk_lite`` has no edges and the
        Lite handshake outputs keep their power-up values.
      - high
      - Both resets synchronized on ``clk``; the five Lite handshake outputs
        gated by ``lite_live``.
-     - ``power_on``: ``l2_lite_outputs_low``
+     - ``power_on``: ``L2_lite_outputs_low_in_power_on_reset``; the
+       four-state reset run (``make reset-x``)
    * - L3
      - ``ed_ready`` loaded at the second edge after the reset pin falls is
        still 1 when the domain enters reset, so a record is taken and lost.
@@ -98,20 +103,22 @@ Limits, errors and mode changes
      - Port handshake registers take their reset from the synchronizer's
        output and the rest of the domain one register later; transfers at the
        first three edges after the pin falls are in flight.
-     - ``reset_core``: ``l3_ready_drops``
+     - ``core_reset``: ``L3_core_reset_in_mid_traffic``,
+       ``core_reset_first_cycle_access``; ``lite_reset``:
+       ``L3_lite_reset_in_an_access``
    * - L4
      - td = 0 has no reciprocal; HEVC and AVC round and clip differently;
        HEVC's MVD add wraps (32,000 + 1,000 gives -32,536) where AVC clips.
      - medium
      - ``SCALE`` and ``MVDADD`` carry a standard field that selects rounding,
        ranges, td = 0, long-term, and wrap or clip.
-     - ``avc``: ``l4_scale_limits``, ``l4_mvd_limits``
+     - ``neighbours``: ``L4_scaling_and_mvd_limits``
    * - L5
      - Holding AWREADY low for a microcode write while running blocks the
        host's next write, the one that would stop the sequencer.
      - medium
      - Such a write completes at once with SLVERR and changes nothing.
-     - ``program``: ``l5_write_while_running``
+     - ``program_load``: ``L5_write_while_running``
    * - L6
      - Both resets released together: the core leaves reset before the first
        ``clk_lite`` edge resets the Lite registers, and could sample an unknown
@@ -119,14 +126,15 @@ Limits, errors and mode changes
      - medium
      - Every Lite-to-core control is held at its reset value while the
        stretched Lite reset lasts; the core starts only on a later run write.
-     - ``power_on``: ``l6_no_start_before_run``
+     - ``power_on``: ``L6_release_and_first_cycle_read``,
+       ``L6_nothing_before_run``
    * - L7
      - A microcode write during a core reset: the fourth piece completes the
        word, the core-side write is lost, and BRESP says OKAY.
      - medium
      - Writes to the microcode window are not accepted while the core is in
        reset, and get SLVERR while the sequencer runs.
-     - ``program``: ``l7_reset_mid_load``
+     - ``program_load``: ``L7_core_reset_inside_a_load``
 
 Budgets
 -------
@@ -146,14 +154,15 @@ Budgets
      - high
      - West macro MY, east macro R0, facing one 20 to 25 um channel with the
        next-address logic and capture registers.
-     - floorplan check and picture in ``runs/``; the placed branch-loop path
+     - ``make check-floorplan`` (macro orientation) and the pictures in
+       ``runs/``; the branch loop meets timing in r04
    * - B2
      - Four 35 um above-row pairs take 155 to 170 um, more than the 111 um west
        of centre.
      - high
      - The north band spans x from 0 to about 160 um; the microcode, sequencer
        and list group moves to the south-east.
-     - floorplan check and picture in ``runs/``
+     - ``make check-floorplan`` and the pictures in ``runs/``
    * - B3
      - 370 um from the south-west pin, an RVT tree gives about 390 ps of
        insertion against 350; 130 ``mc_`` registers 80 ps late move the port
@@ -162,21 +171,22 @@ Budgets
      - LVT clock buffers on M5 to M7 with the layer's RC, latency budgets per
        segment, ``mc_`` pins on the southern two thirds of the east edge, all
        port registers within 50 ps of their mean.
-     - the first clock tree run (insertion, skew and port-window scripts)
+     - run r04: insertion 375 ps on ``clk`` (missed, listed open), skew 40 ps,
+       port registers within 18.5 ps (``make clock-checks``)
    * - B4
      - With one feed point per bump, the 2.6 W/mm2 over the macro rows gives
        more than 3% drop.
      - medium
      - Bumps on a 40 um pitch per rail, each modelled as the M9 strap segments
        under a 16 um pad, and a grid derived from the 3% budget.
-     - sign-off's IR check on the first routed layout
+     - run r04: 4.7% on VDD and 5.4% on VSS (missed, listed open)
    * - B5
      - A cell ceiling of 100,000 admits twice the planned size.
      - medium
      - Not changed: the ceiling allows for synthesis settings, and the size is
        held near 50,000 by choosing ``LANES`` at the first synthesis. The
        estimate at ``LANES`` = 8 rises to 56,000 for the vector registers.
-     - the first synthesis record in ``runs/``
+     - run r01 (``runs/r01_first_synthesis.rst``)
 
 Second review
 -------------
@@ -196,30 +206,32 @@ Second review
      - high
      - Issue also waits for pending destinations, and two slots of one word
        with one destination are a word error.
-     - ``hazards``: ``r1_waw``, ``r1_word_error``
+     - ``hazards``: ``review1_write_after_write``, ``word_errors``
    * - R2
      - An AXI4-Lite reset alone returns the bases to zero while the core runs,
        so the next write-back goes to address 0.
      - high
      - The start command copies the configuration into core registers, and
        the program uses only the copies.
-     - ``reset_lite``: ``r2_config_kept``
+     - ``lite_reset``: ``review2_lite_reset_keeps_configuration``
    * - R3
      - The first PU of a CTU needs the unit at ``(X0 - 1, -1)``, but the CTU to
        the left has already overwritten that above-row column.
      - high
      - ``SEED`` saves column ``X0 + S - 1`` in a corner register before the CTU
        overwrites it; the next CTU seeds its corner from it.
-     - ``hevc``: ``r3_ctu_corner``
+     - ``neighbours``: ``review3_ctu_corner_from_the_row_above``
    * - R4
      - An AV1 16x16 block at column 4 scans columns 4 to 7 and 8: two fall in
        one bank, and one read per bank per PU loses candidates.
      - medium
      - One read per bank per ``GATHER``; AV1 programs issue several gathers.
-     - ``av1``: ``r4_multi_gather``
+     - ``av1``: ``review4_distinct_columns_own_program``,
+       ``review4_av1_program_b_b1_b0``
    * - R5
      - AV1 sorts the stack by weight; compaction keeps lane order, so index 0
        picks the lighter candidate.
      - medium
      - ``SORT``, a stable sort by weight over a lane range, in the list unit.
-     - ``av1``: ``r5_sort_weight``
+     - ``av1``: ``review5_sort_by_weight_own_program``,
+       ``review5_av1_program_weights``

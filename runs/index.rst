@@ -48,3 +48,13 @@ each run stands beside this table.
      - not run
      - not run
      - 14,591
+   * - ``r04_first_full_pass``
+     - 8dbe52b RTL, flow of 8ca048f
+     - GDS and whole sign-off
+     - 112,113
+     - +34.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 16,827

@@ -30,17 +30,21 @@ def straps(text, net, units):
 
 
 def bumps(stripes, first_x, first_y, top):
-    """Bumps on a 40 um grid from (first_x, first_y), each on the stripe nearest its x."""
+    """Bumps of a 40 um lattice through (first_x, first_y) whose pads reach the die,
+    each on the stripe under its centre; the SoC's array runs on past the block's edges,
+    so a pad on an edge feeds the part of its strap inside the die."""
     points = []
-    x = first_x
+    x = first_x - PITCH * int((first_x + PAD / 2) // PITCH)
     while x <= stripes[-1][0] + 0.01:
         stripe = min(stripes, key=lambda entry: abs(entry[0] - x))
         if abs(stripe[0] - x) < 0.01:
-            y = first_y
-            while y + PAD / 2 <= top:
+            y = first_y - PITCH * int((first_y + PAD / 2) // PITCH)
+            while y - PAD / 2 <= top:
                 steps = int(PAD / STEP)
                 for k in range(steps + 1):
-                    points.append((stripe[0], round(y - PAD / 2 + k * STEP, 3)))
+                    point = round(y - PAD / 2 + k * STEP, 3)
+                    if stripe[1] <= point <= stripe[2]:
+                        points.append((stripe[0], point))
                 y += PITCH
         x += PITCH
     return points
@@ -60,8 +64,8 @@ def main():
     vdd = straps(text, "VDD", units)
     vss = straps(text, "VSS", units)
 
-    # VDD bumps on the first VDD strap from 20 um up; VSS bumps 10 um to the east on the
-    # next VSS strap and 20 um higher, so that each pad covers a strap of its own net only.
+    # VDD bumps on the first VDD strap at 20 um; VSS bumps 10 um to the east on the next
+    # VSS strap and 20 um higher, so that each pad covers a strap of its own net only.
     vdd_points = bumps(vdd, vdd[0][0], 20.0, top)
     vss_start = min((entry[0] for entry in vss if entry[0] > vdd[0][0]), default=None)
     if vss_start is None:
