@@ -19,6 +19,13 @@ include scripts/checks.mk
 ucode:
 	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
 
+# whole sign-off of the routed layout, then the project's own checks on it
+signoff: gds
+	$(MAKE) equivalence
+	$(MAKE) scan-flush slvt reset-x
+	$(MAKE) clock-checks CLOCK_DB=$(FLOW_DIR)/6_final.odb
+	$(SIGNOFF) run signoff/mvp.toml -j $(THREADS)
+
 # function checks on the RTL
 bench:
 	signoff run signoff/mvp.toml --only lock,design,bench
