@@ -21,10 +21,12 @@ ucode:
 
 # whole sign-off of the routed layout, then the project's own checks on it
 signoff: gds
-	$(MAKE) equivalence
-	$(MAKE) scan-flush slvt reset-x
-	$(MAKE) clock-checks CLOCK_DB=$(FLOW_DIR)/6_final.odb
-	$(SIGNOFF) run signoff/mvp.toml -j $(THREADS)
+	status=0; \
+	$(MAKE) equivalence || status=1; \
+	$(MAKE) -k scan-flush slvt reset-x || status=1; \
+	$(MAKE) clock-checks CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(SIGNOFF) run signoff/mvp.toml -j $(THREADS) || status=1; \
+	exit $$status
 
 # function checks on the RTL
 bench:
