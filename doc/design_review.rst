@@ -179,7 +179,8 @@ Budgets
      - medium
      - Bumps on a 40 um pitch per rail, each modelled as the M9 strap segments
        under a 16 um pad, and a grid derived from the 3% budget.
-     - run r04: 4.7% on VDD and 5.4% on VSS (missed, listed open)
+     - run r04: 4.68% on VDD (missed, listed open) and 2.66% on VSS, with
+       every bump whose pad reaches the die
    * - B5
      - A cell ceiling of 100,000 admits twice the planned size.
      - medium

@@ -29,11 +29,11 @@ Figures name the run (records in `runs/`) and the commit they come from.
 | Insertion delay | 350 ps on clk, 420 ps on clk_lite | **375 ps** on clk, 366 ps on clk_lite (SS) | r04, 8ca048f |
 | Skew | 80 ps | 40 ps on clk, 20 ps on clk_lite | r04 |
 | Port registers | within 50 ps of their mean | within 18.5 ps (SS) | r04 |
-| Routing | no overflow, no DRC marker | 0 overflow, 0 router markers | r04 |
-| Static IR drop | 3% per rail | **4.68% on VDD, 5.41% on VSS** | r04 |
+| Routing and DRC | no overflow, no DRC marker | 0 overflow, routing 6 of 6, drc pass | r04 |
+| Static IR drop | 3% per rail | **4.68% on VDD**, 2.66% on VSS (first run: 5.41% on VSS, before the bump model reached the die edges) | r04 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 06c6341 |
 | Timing sign-off | setup, hold, slew, capacitance in both modes, every corner | pass (slack 36 of 36, electrical 13 of 13) | r04 |
-| Sign-off | SIGNOFF PASS | not passed: IR drop, clock insertion and coverage are open (`signoff/pending`) | r04 |
+| Sign-off | SIGNOFF PASS | not passed: VDD IR drop, clock insertion, coverage, gate-level simulation and the run record are open (`signoff/pending`) | r04 |
 
 ## Layout of the repository
 
