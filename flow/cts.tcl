@@ -21,10 +21,25 @@ set_routing_layers -clock M5-M7
 set sram_clock_pins [sram_clock_pins]
 foreach iterm $sram_clock_pins { $iterm disconnect }
 
+# Clock cells
+# From the south-west pin the far registers sit nine or ten buffer stages deep, which in
+# LVT ends 25 ps past the 350 ps insertion budget. The tree and the clock gates are SLVT,
+# about 15% faster at the slow corner, and the gates take the x2 drive, since each one
+# drives its own subtree. They are a few hundred cells of the SLVT share.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "clock gates: $gates now [$gate_master getName]"
+
 # Tree
 # -max_skew bounds the skew that the builder may spend on timing.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
     -distance_between_buffers 120 -max_skew 60
 
 # SRAM clocks
@@ -63,7 +78,7 @@ foreach pin [clock_registers clk] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set tree_nets [lrange [ungated_tree_nets $block] 1 end]
-set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set sram_candidates 8
 
 set sram_buffer_offset [expr {round(($macro_halo + 1.0) * $dbu)}]
