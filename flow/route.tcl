@@ -86,7 +86,7 @@ if {$markers > 0} {
 
 # Repair on extracted wires
 # Hold at the SRAM inputs moves by a few ps between global routes and extraction.
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_routed_timing -hold_margin 6 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 global_connect
 detailed_route -check_only -output_drc $report_dir/5_route_drc.rpt
