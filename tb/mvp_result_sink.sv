@@ -11,8 +11,12 @@ module mvp_result_sink
   initial
     mc_ready = 1'b0;
 
+  // Nothing is taken in the first cycles, before the power-on reset has reached the
+  // output registers: a netlist starts from any state.
   always @(posedge clk) begin
-    if (env != null) begin
+    if (env != null && env.cycle <= 8) begin
+      mc_ready <= 1'b0;
+    end else if (env != null) begin
       if (mc_valid === 1'b1 && mc_ready) begin
         env.results_seen++;
         env.last_result_cycle = env.cycle;
