@@ -258,7 +258,11 @@ writes to them, or to read-only registers, change nothing and return SLVERR.
      - 0
      - [0] ``run``. Writing 1 while stopped copies the configuration
        registers into the core and starts the sequencer at ``START_PC``.
-       Writing 0 asks the sequencer to stop at its next ``RECV``. Reads give
+       Writing 0 asks the sequencer to stop at its next ``RECV``, and
+       writing 1 again before that ``RECV`` withdraws the request. A write
+       of 1 while the sequencer is still stopping (waiting for its units)
+       starts nothing, although ``CTRL`` then reads 1: software waits for
+       ``STATUS`` bit 0 to fall before it starts the core again. Reads give
        the last value written.
    * - 0x004
      - ``STATUS``
@@ -341,6 +345,10 @@ return the piece from the microcode memory.
        the core leaves reset
      - not accepted: ``ARREADY`` stays low likewise
 
+A read accepted in the last cycles before a core reset reaches the core is
+still answered, either with the stored piece and OKAY or, when the reset cut
+the memory read, with data 0 and SLVERR. The stored word does not change.
+
 Staged pieces survive an AXI4-Lite reset only if the write of piece 3 follows
 it. A core reset does not clear them. A load therefore always writes all four
 pieces of a word in order.
@@ -384,7 +392,8 @@ edges 1 to 4 is in flight, and they are low from edge 5 on.
        copies, the neighbour stores, the collocated store and scratch keep
        their contents. The AXI4 manager stops issuing addresses, sends the W
        beats that it owes with ``WSTRB`` = 0 up to ``WLAST``, and accepts and
-       discards the R and B responses still owed. After the reset the core
+       discards the R and B responses still owed. A W beat first offered at
+       edges 1 to 4 may still carry its strobes; from edge 5 on they are 0. After the reset the core
        waits for a ``CTRL.run`` write.
    * - ``lite_rst_n`` alone
      - The AXI4-Lite registers return to their reset values, and any access in
@@ -425,7 +434,10 @@ selects the bank. A microword has three vector slots and a control field.
 
 A vector slot is ``op[31:27]``, ``vd[26:25]``, ``va[24:23]``, ``vb[22:21]``,
 ``imm[20:0]``. Op 0 is no operation. ``V0`` to ``V3`` are the four vector
-registers, each of ``LANES`` lanes (8 in this build).
+registers, each of ``LANES`` lanes (8 in this build). They have no reset, so
+their lanes are undefined after power-on until a program writes them. A
+program clears (``CLEAR``) or fills every lane that it reads, as the
+supplied programs do.
 
 Issue
 ~~~~~
