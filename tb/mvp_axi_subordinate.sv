@@ -132,13 +132,18 @@ module mvp_axi_subordinate
     bit in_reset;
 
     if (env != null) begin
-      // Reset bookkeeping, where a transfer in the two cycles after the pin falls is in flight
+      // Reset bookkeeping. Counting from edge 1, the first that samples the pin low, the
+      // synchronizer's output resets the handshake registers at edge 3 and the rest of the
+      // domain takes the reset one register later, at edge 4 (interface.rst, Clocks and
+      // resets). WSTRB comes from a register of the domain, so a W beat loaded up to edge 3,
+      // and first offered up to edge 4, may still go out with its strobes; one first offered
+      // from edge 5 on is owed with WSTRB 0.
       power_on = rst_n === 1'b0 && lite_rst_n === 1'b0;
       if (rst_n !== 1'b1) begin
         core_reset_age++;
         if (core_reset_age == 1) begin
           resets_seen++;
-          core_reset_from = env.cycle + 2;
+          core_reset_from = env.cycle + 4;
           foreach (writes[b])
             if (writes[b].beats < 16)
               writes[b].condemned = 1'b1;

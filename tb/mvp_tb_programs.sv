@@ -198,7 +198,9 @@ package mvp_tb_programs;
     return p;
   endfunction
 
-  // A word error after one result; 'kind' picks the fault
+  // A word error after one result; 'kind' picks the fault: 0 slots A and B with one
+  // destination, 1 an unlisted slot B op, 2 an unlisted slot C op, 3 slots A and C with one
+  // destination
   function automatic tb_program word_error(int base, int kind);
     tb_program p = new(base);
     p.add(op_gather(0, 0, P_ZERO), 0, op_clear(1));
@@ -207,7 +209,8 @@ package mvp_tb_programs;
     case (kind)
       0: p.add(op_gather(1, 0, P_ZERO), op_scale(1, 0, SC_TEMPORAL, 1, 1'b0, STD_HEVC));
       1: p.add(0, slot(3, 2, 0), op_send(0));
-      default: p.add(0, 0, slot(12, 3, 0));
+      2: p.add(0, 0, slot(12, 3, 0));
+      default: p.add(op_gather(1, 0, P_ZERO), 0, op_clear(1));
     endcase
     p.add(0, 0, op_send(0));
     p.add(0, 0, 0, ctl_halt());
@@ -381,6 +384,24 @@ package mvp_tb_programs;
     for (int k = 0; k < 12; k++)
       p.add(0, 0, op_send(k % 3));
     p.add_to("main", 0, 0, op_send(1), ctl_jump(0));
+    p.finish();
+    return p;
+  endfunction
+
+  // PRUNE with weights: the centre entry twice and the bottom-right entry once, lanes 0 and 1
+  // compared, lane 1's weight added to lane 0, then a SORT by weight; lanes 0 and 1 are sent
+  function automatic tb_program weight_saturation(int base);
+    tb_program p = new(base);
+    p.add(0, 0, 0, ctl_recv());
+    p.add(op_colfill());
+    p.add(op_colswap(), 0, 0, ctl_recv());
+    p.add(op_gather(0, 0, P_COL_CTR, P_COL_CTR, P_COL_BR, P_NONE), 0, 0, ctl_setmask(pair_bit(0, 1)));
+    p.add(op_gather(0, 1, P_NONE));
+    p.add(0, 0, op_prune(1, 0, 1'b1));
+    p.add(0, 0, op_sort(2, 1, 0, 7));
+    p.add(0, 0, op_send(2));
+    p.add(0, 0, op_select(3, 2, 2, 2, 1));
+    p.add(0, 0, op_send(3), ctl_halt());
     p.finish();
     return p;
   endfunction

@@ -356,6 +356,41 @@
     check_status("after restart");
     stop_core();
     case_end();
+
+    // A microcode read accepted just before a core reset: the pin falls in the cycle after
+    // ARVALID rises, then in the cycle after ARREADY rises, so that the reset reaches the core
+    // while it serves the read. The read is still answered, with the stored piece or, as a read
+    // that the core could not serve, with SLVERR and data 0, and the word stays as it was.
+    case_begin("L7_microcode_read_cut_by_a_core_reset");
+    word = {env.rng.next(), env.rng.next(), env.rng.next(), env.rng.next()};
+    words.delete();
+    words.push_back(word);
+    load_words(150, words);
+    for (int trigger = 0; trigger < 2; trigger++) begin
+      bit [31:0] piece_data;
+      fork
+        u_lite.read(R_UCODE + 14'(16*150 + 4*trigger), piece_data, resp, done);
+        begin
+          do
+            @(sampled);
+          while (!(trigger == 0 ? lite_arvalid_sampled === 1'b1 : lite_arready_sampled === 1'b1));
+          rst_n <= 1'b0;
+          repeat (30) @(sampled);
+          rst_n <= 1'b1;
+        end
+      join
+      if (!done)
+        env.fail($sformatf("microcode read %0d cut by a core reset was lost", trigger));
+      else if (!((resp === OKAY && piece_data === word[32*trigger +: 32]) || (resp === SLVERR && piece_data === 32'd0)))
+        env.fail($sformatf("microcode read %0d cut by a core reset: response %b, data %h, stored %h", trigger,
+                           resp, piece_data, word[32*trigger +: 32]));
+      else
+        $display("microcode read %0d cut by a core reset answered %s", trigger, resp === OKAY ? "OKAY" : "SLVERR");
+    end
+    for (int piece = 0; piece < 4; piece++)
+      lite_expect(R_UCODE + 14'(16*150 + 4*piece), word[32*piece +: 32], OKAY, "word 150 after the cut reads");
+    check_status("after the cut reads");
+    case_end();
   endtask
 
   // rst_n in mid-traffic, then CTRL.run and records in the first cycle after it ends
@@ -688,7 +723,7 @@
     cfg_width = 64;
     power_up();
     load_program(chain);
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < 4; kind++)
       load_program(word_error(200 + 10*kind, kind));
     load_program(conflict);
     load_program(fills);
@@ -734,6 +769,19 @@
     end
     case_end();
 
+    // GATHER and CLEAR with one destination: the word halts the sequencer unissued (Issue)
+    case_begin("word_error_slots_a_and_c_one_destination");
+    first = env.results_seen;
+    start_core(230);
+    wait_quiet();
+    if (env.results_seen != first + 1)
+      env.fail($sformatf("word error 3: %0d results, expected 1", env.results_seen - first));
+    if (!env.model.word_error)
+      env.fail("the model did not see the word error");
+    lite_expect_masked(R_STATUS, 32'h0001_0004, 32'hFFFF_007F, "STATUS after a GATHER and a CLEAR of V1");
+    check_status("after word error 3");
+    case_end();
+
     case_begin("bank_conflict_bit");
     first = env.results_seen;
     start_core(240);
@@ -756,6 +804,11 @@
     case_begin("fill_swap_gather_order");
     env.r_delay_min = 60;
     env.r_delay_max = 60;
+    // Both blocks are filled whole, so that no fill reads memory that the bench never wrote
+    for (int e = 1; e < 256; e++) begin
+      put_col_entry(1, e, '0);
+      put_col_entry(2, e, '0);
+    end
     unit = make_lane(1111, -2222, 0, 0, 1'b1, 1'b0, 1, 0, 4);
     put_col_entry(1, 0, unit);
     unit = make_lane(-3333, 4444, 0, 0, 1'b1, 1'b0, 2, 0, 6);
@@ -862,6 +915,33 @@
     if (longest < 12)
       env.fail($sformatf("twelve SENDs in a row left in runs of at most %0d cycles", longest));
     check_status("after the SEND run");
+    case_end();
+
+    // CTRL.run = 1 written while the program runs is no start (Registers): the program goes
+    // on where it is, with its result count and sequence numbers, although START_PC now names
+    // another program.
+    case_begin("ctrl_run_written_while_running");
+    first = env.results_seen;
+    start_core(200);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0), ctu_payload()));
+    records.push_back(make_record(pu_header(0, 0, 1, 1), mvd_payload(17, -9)));
+    feed(records);
+    wait_quiet();
+    lite_write(R_START_PC, 32'd470);
+    lite_write(R_CTRL, 32'd1);
+    lite_expect_masked(R_STATUS, 32'h0002_0001, 32'hFFFF_007F, "STATUS after CTRL.run written while running");
+    records.delete();
+    records.push_back(make_record(pu_header(2, 0, 1, 1), mvd_payload(-40, 25)));
+    feed(records);
+    wait_quiet();
+    if (env.results_seen != first + 4)
+      env.fail($sformatf("%0d results, expected 4", env.results_seen - first));
+    else if (env.received[first + 3][127:120] !== 8'd3)
+      env.fail($sformatf("the fourth result has sequence number %0d", env.received[first + 3][127:120]));
+    expect_mv(first + 3, 0, -40, 25, "second PU after the write");
+    check_status("after CTRL.run written while running");
+    stop_core();
     case_end();
   endtask
 
@@ -1009,6 +1089,9 @@
       end
     end
     configure();
+    // The whole block is written, the entries that the PUs do not name as unavailable units
+    for (int e = 0; e < 256; e++)
+      put_col_entry(31, e, '0);
     begin
       int mvs [4] = '{-32768, 32767, 32000, -32767};
       int tds [8] = '{0, 1, -1, 127, -128, 4, -3, 64};
@@ -1151,6 +1234,53 @@
     expect_mv(first + 59, 0, -32768, -32768, "AVC MVD add, PU 31");
     expect_mv(first + 59, 1, -32768, -32768, "AVC MVD add, PU 31");
     check_status("after the limit cases");
+    case_end();
+    stop_core();
+
+    // AVC direct whose scaled mv0 clips (L4): tb = 4 with td = 1 gives the factor 1023, with
+    // td = -1 the factor -1024, so each of mvCol = (20000, -20000) clips, one component up and
+    // one down, and mv1 = mv0 - mvCol is taken from the clipped mv0, modulo 2^16.
+    case_begin("L4_avc_direct_clipped_mv0");
+    cfg_dist[0] = 8'd4;
+    configure();
+    for (int e = 0; e < 256; e++)
+      put_col_entry(32, e, '0);
+    put_col_entry(32, 0, make_lane(20000, -20000, 0, 0, 1'b1, 1'b0, 0, 0, 1));
+    put_col_entry(32, 1, make_lane(20000, -20000, 0, 0, 1'b1, 1'b0, 0, 0, -1));
+    start_core(260);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0, 1'b1, 1'b0), ctu_payload(0, 32, 0)));
+    records.push_back(make_record(ctu_header(0, 0, 1'b0, 1'b1), ctu_payload(0, 0, 0)));
+    for (int pu = 0; pu < 2; pu++)
+      records.push_back(make_record(pu_header(4*pu, 0, 0, 0, 1'b0, 0, 1'b0, 1'b0, 1'b1, 1'b0, 0, 0, 1'b1),
+                                    mvd_payload()));
+    first = pending_results();
+    feed(records);
+    wait_quiet();
+    expect_mv(first, 0, 32767, -32768, "AVC direct mv0, td 1");
+    expect_mv(first, 1, 12767, -12768, "AVC direct mv1, td 1");
+    expect_mv(first + 1, 0, -32768, 32767, "AVC direct mv0, td -1");
+    expect_mv(first + 1, 1, 12768, -12769, "AVC direct mv1, td -1");
+    check_status("after the clipped direct cases");
+    case_end();
+    stop_core();
+
+    // CTUs of 8 units (CONFIG 3): our neighbour program over two CTU rows of random PUs, every
+    // result against the model
+    case_begin("ctu_size_8_units");
+    cfg_log2 = 3;
+    cfg_width = 32;
+    configure();
+    start_core(200);
+    records.delete();
+    for (int row = 0; row < 2; row++)
+      for (int c = 0; c < 4; c++) begin
+        records.push_back(make_record(ctu_header(8*c, row), ctu_payload()));
+        random_ctu_pus(records, 2, 60, 0, 10);
+      end
+    feed(records);
+    wait_quiet();
+    check_status("after the CTUs of 8 units");
     case_end();
     stop_core();
   endtask
@@ -1373,6 +1503,31 @@
     check_memory("random AV1 traffic");
     case_end();
     stop_core();
+
+    // PRUNE adds weights saturating at 255 (review 5): the collocated centre entry, of weight
+    // 200, in lanes 0 and 1 and the bottom-right entry, of weight 250, in lane 2. Lane 1 is
+    // dropped and lane 0 weighs 400, so 255, and the SORT puts it ahead of lane 2; a sum kept
+    // modulo 256 (144) would put it behind.
+    case_begin("review5_weight_saturates_at_255");
+    cfg_log2 = 4;
+    cfg_width = 64;
+    configure();
+    load_program(weight_saturation(400));
+    for (int e = 0; e < 256; e++)
+      put_col_entry(47, e, '0);
+    put_col_entry(47, 0, make_lane(700, -70, 0, 0, 1'b1, 1'b0, 0, 0, 200));
+    put_col_entry(47, 33, make_lane(800, -80, 0, 0, 1'b1, 1'b0, 0, 0, 250));
+    first = pending_results();
+    start_core(400);
+    records.delete();
+    records.push_back(make_record(ctu_header(0, 0, 1'b1), ctu_payload(0, 47, 0)));
+    records.push_back(make_record(pu_header(0, 0, 3, 3), mvd_payload()));
+    feed(records);
+    wait_quiet();
+    expect_mv(first, 0, 700, -70, "lane of weight 255 sorted first");
+    expect_mv(first + 1, 0, 800, -80, "lane of weight 250 sorted second");
+    check_status("after the weight saturation");
+    case_end();
   endtask
 
   // AVC: median cases, temporal direct, random traffic with both programs
