@@ -330,9 +330,12 @@ Clock tree
 
 The clock pin is at the south-west corner, where the SoC tree ends, and the
 farthest sinks are about 370 um away. Wire alone on M5 costs about 180 to 240 ps
-at SS over that distance, so the tree uses LVT clock buffers on M5 to M7 with
-that layer's RC, and a placed trunk toward the core centre. SRAM clock pins hang
-on the register tree.
+at SS over that distance, so the tree is built on M5 to M7 with that layer's RC,
+and SRAM clock pins hang on the register tree. In LVT the far registers sat nine
+or ten buffer stages deep, at 375 ps (run r04), so the clock buffers and the 186
+clock gates are SLVT, and the gates take the x2 drive because each one drives a
+subtree of its own. That brought insertion to about 300 ps at SS for a few
+hundred SLVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -389,11 +392,12 @@ is about 22 bumps per rail, about 5 mA each. The static drop must stay within
      - Grid that meets it
    * - M9 and M8 spreading from a pad
      - 8
-     - 1.6 um straps, each rail every 20 um on both layers, so that each pad
-       covers one strap of its own rail
+     - 1.8 um straps (the deck allows 2 um at most), each rail every 10 um
+       on both layers, so that each pad covers a strap of its own rail
    * - stack from M8 to M5
      - 5
-     - M7 0.544 um straps every 20 um, via arrays at every crossing
+     - M7 0.544 um straps every 20 um over the logic and every 4.32 um over
+       each macro, via arrays at every crossing
    * - M5 to the macros' M4 pins and the M2 rails
      - 5
      - M5 and M6 straps every 10.8 um, M5 every 2.16 um over the macros
@@ -404,9 +408,14 @@ is about 22 bumps per rail, about 5 mA each. The static drop must stay within
      - 2
      - 
 
-A 1.6 um M9 strap at 0.4 ohm a square has 0.25 ohm/um, and carrying half a
+A 1.8 um M9 strap at 0.4 ohm a square has 0.22 ohm/um, and carrying half a
 bump's 5 mA for 10 um costs about 6 mV, so each pad sits over a strap of its own
-rail and the M8 straps beneath spread its current both ways. The followpin term
+rail and the M8 straps beneath spread its current both ways. M6 has the same
+sheet resistance on a 0.288 um strap, about 1.3 ohm/um, so no macro may feed
+its current sideways along M6 to a distant M7 strap. In run r04, with M7 only
+every 20 um, a scratch register file between two M7 straps sent its 9 mA
+along 6 to 9 um of M6 and dropped 4.7%. M7 straps over every macro and the
+denser M8 and M9 brought the worst drop to 1.8% (run r05). The followpin term
 is small: a row at 2.6 W/mm2 draws under 1 uA/um, which gives well under 1 mV
 between rail taps 10.8 um apart. The figure that counts is sign-off's IR check on
 the routed layout, fed at the bumps that ``scripts/bumps.py`` places over the
