@@ -8,9 +8,9 @@ set site_name asap7sc7p5t
 set func_sdc constraints/mvp_func.sdc
 
 # Floorplan
-# The outline is derived from the netlist until RTL freeze, then written here as
-# {core_width core_height} in um and kept.
-set core_size {}
+# The outline was derived from the netlist until RTL freeze: 52% of the frozen netlist's
+# scan-inserted cells and macros at 1.5:1, on whole rows and sites. It is kept from then on.
+set core_size {264.870 176.580}
 set core_utilization 0.52
 set core_aspect 1.5
 set core_margin 1.08
