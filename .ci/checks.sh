@@ -37,8 +37,8 @@ check tools bash tools/require_tools.sh
 check ucode bash tests/ucode_check.sh
 
 # lock, design.json, bench and mutants on the RTL, beside the layout steps
-echo "=== function: signoff run --only lock,design,bench,mutants (in the background)"
-signoff run signoff/mvp.toml --only lock,design,bench,mutants --out build/signoff/ci-function \
+echo "=== function: signoff run --only lock,design,bench,coverage,mutants (in the background)"
+signoff run signoff/mvp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_job=$!
 

@@ -2,10 +2,14 @@ include = ["signoff/mvp.limits.toml", "signoff/mvp.power.toml"]
 design = "design.json"
 patience = 3
 
+# -D flow=FOLDER judges the layout of another flow folder
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/mvp_top.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
