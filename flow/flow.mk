@@ -11,7 +11,7 @@ LATE_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/settings.tcl tools/tools.
 export FLOW_DIR
 export SYNTH_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place cts route final gds early checks check-floorplan check-floorplan-bad count-cells
+.PHONY: synth floorplan place cts route final gds handoff early checks check-floorplan check-floorplan-bad count-cells
 
 synth:
 	$(STAGE) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.log "$(NETLIST)" \
@@ -66,6 +66,20 @@ gds: final
 	$(STAGE) $(FLOW_DIR)/6_final_image.stamp $(FLOW_DIR)/logs/6_final_image.log "$(FLOW_DIR)/reports/layout.png" \
 	    -- $(FLOW_DIR)/6_final.def flow/image.tcl \
 	    -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
+
+# Hand-off views: GDS, netlist, LEF, SPEF and Liberty at SS and FF, and the SDC of each mode
+HANDOFF_DIR ?= build/handoff
+handoff: gds
+	mkdir -p $(HANDOFF_DIR)
+	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
+	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl $(FLOW_SCRIPTS) \
+	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
+	$(STAGE) $(HANDOFF_DIR)/fast.stamp $(HANDOFF_DIR)/fast.log "$(HANDOFF_DIR)/mvp_top_fast.lib" \
+	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl $(FLOW_SCRIPTS) \
+	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/mvp_top.gds
+	cp constraints/mvp_func.sdc constraints/mvp_shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)
 
 early: place
 	$(SIGNOFF) run signoff/mvp.toml --early $(FLOW_DIR)/3_place.def
