@@ -58,3 +58,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,827
+   * - ``r05_frozen_rtl``
+     - 8dbe52b RTL, flow of be25f40, sign-off at 18e394f
+     - GDS and recorded whole sign-off
+     - 109,417
+     - +18.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 16,607
