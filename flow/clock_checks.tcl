@@ -15,19 +15,9 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 # Liberty of this corner alone
 # With both corners loaded, the divided clock takes the slow latency up to its gate at
 # the fast corner too, so each corner runs in a session of its own.
-set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $platform_dir/lib/NLDM
+source flow/corner_liberty.tcl
 define_corners $corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
-    read_liberty -corner $corner $lib_dir/$master.lib
-}
+read_corner_liberty $corner
 
 read_db $database
 set block [ord::get_db_block]

@@ -1,22 +1,11 @@
 # Timing from the clock tree on: Liberty at the slow and fast corners, and the flow's view of the SDC
 
 define_corners slow fast
-set lib_dir $platform_dir/lib/NLDM
-set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
 
-# RVT first at each corner, since the first library sets the units (ps). The SRAMs
-# have a typical view only, which serves both corners under the SDC's derates.
-foreach {corner tag} {slow SS fast FF} {
-    foreach vt {RVT LVT SLVT} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
-    foreach master $sram_masters {
-        read_liberty -corner $corner $lib_dir/$master.lib
-    }
+# The SRAMs have a typical view only, which serves both corners under the SDC's derates.
+source flow/corner_liberty.tcl
+foreach corner {slow fast} {
+    read_corner_liberty $corner
 }
 
 # The same cells are barred as up to placement, except the HB delay cells, which

@@ -6,7 +6,7 @@ RTL_LIST ?= rtl/files.f
 NETLIST := $(SYNTH_DIR)/mvp_top.v
 STAGE := scripts/run_stage.sh
 FLOW_SCRIPTS := flow/settings.tcl flow/libs.tcl tools/tools.mk
-LATE_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/settings.tcl tools/tools.mk
+LATE_SCRIPTS := flow/corners.tcl flow/corner_liberty.tcl flow/reports.tcl flow/settings.tcl tools/tools.mk
 
 export FLOW_DIR
 export SYNTH_NETLIST := $(NETLIST)
@@ -72,10 +72,10 @@ HANDOFF_DIR ?= build/handoff
 handoff: gds
 	mkdir -p $(HANDOFF_DIR)
 	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
-	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl $(FLOW_SCRIPTS) \
+	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
 	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
 	$(STAGE) $(HANDOFF_DIR)/fast.stamp $(HANDOFF_DIR)/fast.log "$(HANDOFF_DIR)/mvp_top_fast.lib" \
-	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl $(FLOW_SCRIPTS) \
+	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
 	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/mvp_top.gds
 	cp constraints/mvp_func.sdc constraints/mvp_shift.sdc $(HANDOFF_DIR)/

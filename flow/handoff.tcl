@@ -10,19 +10,9 @@ file mkdir $out_dir
 # Liberty of this corner alone
 # With several corners loaded, the fast view would take the slow clock-to-output and
 # hide hold misses at the SoC level, so each corner is written in a session of its own.
-set tag [dict get {slow SS fast FF} $corner]
-set lib_dir $platform_dir/lib/NLDM
+source flow/corner_liberty.tcl
 define_corners $corner
-foreach vt {RVT LVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
-    read_liberty -corner $corner $lib_dir/$master.lib
-}
+read_corner_liberty $corner
 
 read_db $::env(FLOW_DIR)/6_final.odb
 set ::clock_tree_built 1
