@@ -82,3 +82,9 @@ load_ff = 5.0
 figure = "cycles_per_pu_at_8_lanes"
 value = "bench_cycles_per_pu * bench_lanes / 8"
 max = 40.0
+
+# Outline fixed at RTL freeze: 52% starting utilization at 1.5:1 on the frozen netlist
+# gives a core of 264.870 x 176.580 um and a die of 267.03 x 178.74 um.
+[[goal]]
+figure = "die_area_um2"
+max = 47730
