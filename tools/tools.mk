@@ -14,3 +14,4 @@ SIGNOFF := signoff
 
 # Equivalence: gatesyn writes the reference and eqcheck proves the placed netlist
 include tools/equivalence.mk
+include tools/bench.mk
