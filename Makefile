@@ -14,6 +14,8 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/reports.mk
+include eco/eco.mk
 
 # microcode image
 ucode:

@@ -786,6 +786,46 @@ A spatial lane gets ``td0`` = 2 (the AV1 weight) and ``td1`` = 0, and
 ``col`` = 0. A collocated lane gets ``col`` = 1 and the stored ``td0`` and
 ``td1``.
 
+Collocated range check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO build (patch in ``eco/``, built by ``make eco``) checks the range of
+every collocated unit as it is read. The frozen build has no such check. A
+unit fails when a component of a list that it uses lies outside -16384 to
+16384:
+
+* ``use0`` = 1 and ``mv0_x`` or ``mv0_y`` is outside the range,
+* ``use1`` = 1 and ``mv1_x`` or ``mv1_y`` is outside the range.
+
+Both ends are inside, so 16384 and -16384 pass and 16385 and -16385 fail.
+Components of an unused list are not checked. A stored unit keeps all 64 MV
+bits even for a list that it does not use, and HEVC allows values up to 2^15
+there, so such a leftover must not drop a valid uni-predicted candidate.
+
+A unit that fails reads as unavailable: its ``avail`` bit is cleared as it
+leaves the store, and the lane that names it is all zeros, like any other
+unavailable lane. The check covers both halves and both collocated reads of a
+``GATHER``, ``COL_BR`` and ``COL_CTR``. The stored entry itself is not changed,
+so every later read of it is checked again. ``GATHER`` keeps its latency of 4
+cycles and its busy time of 2.
+
+The programs see the result through the lane's ``avail`` bit only:
+
+* HEVC merge and AMVP: a failing ``COL_BR`` leaves lane 0 of ``V3``
+  unavailable, so the program takes the centre unit (``COL_CTR``, checked in
+  its own right) as the temporal candidate. When both fail there is no
+  temporal candidate, as when both positions are outside the picture. The
+  scaling that follows works on the checked unit, so a scaled MV may still
+  lie outside the range.
+* AVC temporal direct: a failing ``COL_CTR`` gives zero MVs on both lists,
+  as for an intra collocated block. AVC's level limits keep MVs well inside
+  the range, so a conforming stream never fails.
+* AVC spatial and AV1 read no collocated units and are unchanged.
+
+Example: a stored unit with ``use0`` = 1, ``use1`` = 0, ``mv0`` = (16384,
+-16384) and ``mv1`` = (-20000, 0) passes. With ``mv0_x`` = 16385 it fails, and
+with ``use1`` = 1 as well it fails on ``mv1_x``.
+
 Vector operations
 -----------------
 

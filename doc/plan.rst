@@ -441,6 +441,35 @@ macro and passes only a short multiplexer before the lane register, that path
 keeps 100 ps of slack at the frozen layout, and the area just north of the
 collocated macros stays at 60% density or less.
 
+Collocated range check
+----------------------
+
+The ECO adds the range check of the interface document to the collocated
+store. In the RTL it sits in ``mvp_col_store``, on each half's read data right
+after the capture registers of the SRAM wrappers and ahead of the point where
+that data fans out to the gather's last stage and to the hold register. It only
+clears bit 78 (``avail``) of the half's read data, so both the hold register
+(``COL_BR``) and the lane registers see the checked unit. No register is added.
+
+Each half checks four 16-bit components. A component ``v`` is outside the
+range exactly when ``v[15] != v[14]`` and ``v[15] | (v[13:0] != 0)``, so the
+check is a 15-input OR, an XOR and an AND for each component, then a gate for
+each list with its ``use`` bit, about 50 cells for each half. The next state
+changes for these registers only:
+
+* the collocated hold register's bit 78 (``u_col`` ``rd_hold_data[78]``),
+* every bit of the gather's lane registers, since a lane with a collocated
+  source is taken only when its ``avail`` bit is set.
+
+In the layout the check's cells go on the same nets, between the capture
+registers' outputs and their former loads, into the ECO area north of the
+collocated macros. The ECO stage starts from the frozen routed database and
+changes nothing else: it removes fillers only where the new cells need room,
+places those cells with every other cell locked, routes the changed nets, and
+repairs timing on the changed paths only. The path from the capture registers
+through the check into the lane registers uses the 100 ps kept for it. Its
+slack before and after the ECO is in ``runs/``.
+
 Known deviations
 ----------------
 
