@@ -558,6 +558,7 @@ module mvp_tb;
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
       "workload": test_workload();
+      "programs": test_programs();
       "backpressure": test_backpressure();
       "power_on": test_power_on();
       "program_load": test_program_load();

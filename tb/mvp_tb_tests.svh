@@ -113,6 +113,107 @@
     check_status("after stopping");
   endtask
 
+  // Record rules that random PUs do not keep: an intra PU is never a merge PU, and the AVC
+  // programs take mvp0 = mvp1 = 0
+  function automatic void conform_pus(ref tb_record_t records [$], input bit zero_mvp);
+    foreach (records[i])
+      if (records[i].header[63:60] == 4'd1) begin
+        if (records[i].header[23])
+          records[i].header[39] = 1'b0;
+        if (zero_mvp)
+          records[i].header[35:34] = 2'b00;
+      end
+  endfunction
+
+  // AV1 superblock rows of 8x8 blocks. A CTU record names one slot for both ROWSAVE and ROWLOAD,
+  // so each superblock saves its outer rows to the slot of its column in an End record, and the
+  // superblock below loads them from there.
+  function automatic void av1_rows(ref tb_record_t records [$], input int first_row, input int rows,
+                                   input int merge_percent, input int intra_percent);
+    int ctus = cfg_width >> cfg_log2;
+    for (int row = first_row; row < first_row + rows; row++)
+      for (int c = 0; c < ctus; c++) begin
+        records.push_back(make_record(ctu_header(c << cfg_log2, row, 1'b0, 1'b0, 1'b0, row > 0),
+                                      ctu_payload(c)));
+        random_ctu_pus(records, 2, 100, merge_percent, intra_percent, 1'b0, 1'b1);
+        records.push_back(end_record_saving(1'b1, 1'b1, c, ctus*row + c));
+      end
+  endfunction
+
+  // Sustained traffic for each program: a priming row, then measured rows of 8x8 PUs with records
+  // always offered and results always taken. The cycles are counted as in the workload, from the
+  // first record beat taken to the last result, over every PU record, intra ones included.
+  task automatic test_programs();
+    tb_record_t records [$];
+    string      names [5] = '{"hevc_merge", "hevc_amvp", "avc_spatial", "avc_temporal", "av1"};
+    int         entries [5] = '{int'(UC_HEVC), int'(UC_HEVC), int'(UC_AVC_SPATIAL), int'(UC_AVC_TEMPORAL),
+                                int'(UC_AV1)};
+    // AVC direct PUs are merge PUs, and AV1 mixes NEARESTMV and NEARMV with NEWMV
+    int         merge_percents [5] = '{100, 0, 0, 100, 50};
+    watchdog_cycles = 400000;
+    cfg_width = 64;
+    power_up();
+    load_image();
+    for (int b = 0; b < 12; b++)
+      fill_col_block(b, 85, 256);
+    env.r_delay_min = 4;
+    env.r_delay_max = 12;
+    env.b_delay_min = 4;
+    env.b_delay_max = 12;
+
+    for (int p = 0; p < 5; p++) begin
+      bit     avc = p == 2 || p == 3;
+      bit     av1 = p == 4;
+      // A row of 16 macroblocks holds 64 PUs, so AVC takes four rows to reach 256
+      int     rows = avc ? 4 : 1;
+      int     ctus;
+      int     pus = 0;
+      longint cycles;
+      case_begin({"programs_", names[p]});
+      cfg_log2 = avc ? 2 : 4;
+      configure();
+      ctus = cfg_width >> cfg_log2;
+      start_ucode(entries[p]);
+
+      // Priming row
+      records.delete();
+      if (av1)
+        av1_rows(records, 0, 1, merge_percents[p], 4);
+      else
+        hevc_rows(records, 0, 1, 0, 0, 1'b1, merge_percents[p], 4);
+      conform_pus(records, avc);
+      feed(records);
+      wait_quiet();
+
+      // Measured rows
+      records.delete();
+      env.first_beat_seen = 1'b0;
+      if (av1)
+        av1_rows(records, 1, rows, merge_percents[p], 4);
+      else
+        hevc_rows(records, 1, rows, 2, ctus - 1, 1'b1, merge_percents[p], 4);
+      conform_pus(records, avc);
+      foreach (records[i])
+        if (records[i].header[63:60] == 4'd1)
+          pus++;
+      feed(records);
+      wait_quiet();
+      cycles = env.last_result_cycle - env.first_beat_cycle + 1;
+      $display("%s: %0d PUs in %0d cycles", names[p], pus, cycles);
+      $display("FIGURE cycles_per_pu_%s %0.2f", names[p], real'(cycles) / real'(pus));
+
+      // Write-back of the last CTU
+      if (!av1)
+        feed_one(end_record_saving(1'b1, 1'b0, 0, ctus*(rows + 1) - 1));
+      wait_quiet();
+      check_status({"after ", names[p]});
+      check_memory(names[p]);
+      case_end();
+      stop_core();
+    end
+    check_status("after stopping");
+  endtask
+
   // Results held back by mc_ready, records backed up behind a full FIFO
   task automatic test_backpressure();
     tb_record_t records [$];
