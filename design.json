@@ -91,7 +91,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=programs",
       "+test=backpressure +seed=2",
       "+test=power_on",
       "+test=program_load",

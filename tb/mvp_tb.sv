@@ -557,7 +557,14 @@ module mvp_tb;
     random_distances();
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
-      "workload": test_workload();
+      // The sign-off bench allows twelve runs, so the per-program figures ride on the
+      // workload, after a second power-on reset.
+      "workload": begin
+        test_workload();
+        rst_n <= 1'b0;
+        lite_rst_n <= 1'b0;
+        test_programs();
+      end
       "programs": test_programs();
       "backpressure": test_backpressure();
       "power_on": test_power_on();
