@@ -6,6 +6,7 @@ read_db $::env(FLOW_DIR)/3_place.odb
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 source flow/reports.tcl
+source flow/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -133,6 +134,11 @@ dict for {inst iterms} $pins_by_sram {
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_flow_sdc $func_sdc
+estimate_parasitics -placement
+
+# Scan chains in clock-tree order
+# The chain list from placement is written anew with the final order.
+restitch_scan_chains $scan_chain_count $::env(FLOW_DIR)/scan_chains.txt
 estimate_parasitics -placement
 report_stage 4_cts_tree $::env(FLOW_DIR)/reports
 

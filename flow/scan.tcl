@@ -239,3 +239,263 @@ proc build_scan_enable_tree {leaf_fanout buffer_master} {
     foreach object $tree { $object setDoNotTouch 1 }
     puts "scan: scan_en tree of $level levels, [expr {[llength $tree] / 2}] buffers"
 }
+
+# Chains in clock-tree order
+# Stitched by location, a chain passes from one clock gate's flops to another's every few
+# flops. Their clocks share little of the tree, the derates on the rest outweigh the
+# clock-to-QN margin over the SI hold time at the fast corner, and each such link took
+# delay cells. Once the tree is built, the chains are re-stitched in its depth-first
+# order: the flops of one clock gate, or of one ungated leaf, follow one another, and
+# sibling subtrees come nearest first from the scan ports in the south-west corner.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc clock_loads {net} {
+    set flops {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "CLK"} {
+            lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && $pin eq "CLK")} {
+            lappend cells $inst
+        }
+    }
+    list $flops $cells
+}
+
+# Every scan flop under a clock net
+proc clock_sinks {net} {
+    lassign [clock_loads $net] flops cells
+    foreach inst $cells { lappend flops {*}[clock_sinks [output_net $inst]] }
+    return $flops
+}
+
+proc group_centre {flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $flops {
+        lassign [inst_centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+}
+
+# Groups of flops in tree order, each the flops of one clock gate or of one ungated leaf
+proc clock_groups {net} {
+    lassign [clock_loads $net] flops cells
+    set branches {}
+    if {[llength $flops]} { lappend branches [list $flops] }
+    foreach inst $cells {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gated [clock_sinks [output_net $inst]]
+            if {[llength $gated]} { lappend branches [list $gated] }
+        } else {
+            set branch [clock_groups [output_net $inst]]
+            if {[llength $branch]} { lappend branches $branch }
+        }
+    }
+
+    set ordered {}
+    set x 0
+    set y 0
+    while {[llength $branches]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach branch $branches {
+            lassign [group_centre [lindex $branch 0]] entry_x entry_y
+            set distance [expr {abs($entry_x - $x) + abs($entry_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set branch [lindex $branches $best]
+        lappend ordered {*}$branch
+        lassign [group_centre [lindex $branch end]] x y
+        set branches [lreplace $branches $best $best]
+    }
+    return $ordered
+}
+
+# The flops of one group, each next the nearest one to the last
+proc nearest_path {flops x y} {
+    set left {}
+    foreach inst $flops { lappend left [list $inst {*}[inst_centre $inst]] }
+    set path {}
+    while {[llength $left]} {
+        set best 0
+        set best_distance ""
+        set index 0
+        foreach entry $left {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        lassign [lindex $left $best] inst x y
+        lappend path $inst
+        set left [lreplace $left $best $best]
+    }
+    return $path
+}
+
+# The net that feeds the chain's first SI past the port buffers, and the pin or port
+# that the chain's last QN drives towards scan_out
+proc chain_head_net {block chain} {
+    set net [port_net $block "scan_in\[$chain\]"]
+    while {1} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { return $net }
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} { set next [output_net [$iterm getInst]] }
+        }
+        if {$next eq "NULL"} { error "scan: scan_in\[$chain\] reaches no SI pin" }
+        set net $next
+    }
+}
+
+# The walk back from scan_out stops at the first net that also has other loads, since
+# those are functional and must stay on the old flop.
+proc chain_tail_load {block chain} {
+    set load [$block findBTerm "scan_out\[$chain\]"]
+    set net [$load getNet]
+    while {1} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} { error "scan: scan_out\[$chain\] has no driver" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return $load }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { error "scan: scan_out\[$chain\] is driven by $master" }
+        set load [$inst findITerm A]
+        set net [$load getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads > 1 || [llength [$net getBTerms]]} { return $load }
+    }
+}
+
+# Buffers and inverters left without a load once the SI pins have moved
+proc remove_unloaded_drivers {nets} {
+    set removed 0
+    foreach net $nets {
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loaded 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { set loaded 1 }
+            }
+            if {$loaded} break
+            set driver [driver_iterm $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} break
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input
+        }
+    }
+    return $removed
+}
+
+proc restitch_scan_chains {chain_count chain_file} {
+    set block [ord::get_db_block]
+    set firsts [synchronizer_first_stages $block {rst_n lite_rst_n}]
+
+    set heads {}
+    set tails {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        lappend heads [chain_head_net $block $chain]
+        lappend tails [chain_tail_load $block $chain]
+    }
+
+    set order {}
+    set x 0
+    set y 0
+    foreach group [clock_groups [port_net $block clk]] {
+        set path [nearest_path $group $x $y]
+        lassign [inst_centre [lindex $path end]] x y
+        lappend order {*}$path
+    }
+    set total [llength $order]
+    if {$total != [llength [scan_flops $block]]} {
+        error "scan: the clock tree reaches $total of [llength [scan_flops $block]] scan flops"
+    }
+
+    set old_nets {}
+    foreach inst $order {
+        set iterm [$inst findITerm SI]
+        dict set old_nets [$iterm getNet] 1
+        $iterm disconnect
+    }
+
+    set base [expr {$total / $chain_count}]
+    set extra [expr {$total % $chain_count}]
+    set start 0
+    set wire 0
+    set handle [open $chain_file w]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+        set chain_order [lrange $order $start [expr {$start + $length - 1}]]
+        incr start $length
+
+        # As in the first stitching, a synchronizer's first stage never ends a chain.
+        set last [lindex $chain_order end]
+        if {[$last getName] in $firsts} {
+            set chain_order [lreplace $chain_order end-1 end $last [lindex $chain_order end-1]]
+        }
+
+        set previous [lindex $heads $chain]
+        set previous_inst ""
+        foreach inst $chain_order {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
+                $output connect $previous
+            }
+            if {$previous_inst ne ""} {
+                lassign [inst_centre $previous_inst] from_x from_y
+                lassign [inst_centre $inst] to_x to_y
+                incr wire [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+            }
+            set previous_inst $inst
+        }
+
+        set tail [lindex $tails $chain]
+        $tail disconnect
+        $tail connect $previous
+
+        puts $handle "chain $chain length [llength $chain_order] in scan_in\[$chain\] out scan_out\[$chain\]"
+        foreach inst $chain_order { puts $handle "  [$inst getName]" }
+    }
+    close $handle
+
+    set removed [remove_unloaded_drivers [dict keys $old_nets]]
+    puts [format "scan: %d flops re-stitched in clock-tree order, %d chains of %d to %d, links %.0f um, %d buffers freed" \
+        $total $chain_count $base [expr {$base + ($extra > 0)}] [expr {$wire / double([$block getDbUnitsPerMicron])}] $removed]
+}

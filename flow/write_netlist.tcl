@@ -1,8 +1,11 @@
-# Placed netlist as Verilog, for the equivalence check
+# Netlist of a layout as Verilog: the placed one for the equivalence check, the routed one
+# for the scan flush
 source flow/settings.tcl
 set_thread_count $thread_count
 source flow/libs.tcl
-read_db $::env(FLOW_DIR)/3_place.odb
+set database [expr {[info exists ::env(NETLIST_DB)] ? $::env(NETLIST_DB) : "$::env(FLOW_DIR)/3_place.odb"}]
+set netlist [expr {[info exists ::env(NETLIST_FILE)] ? $::env(NETLIST_FILE) : "$::env(FLOW_DIR)/3_place.v"}]
+read_db $database
 
 # Taps, fill and other cells without a signal pin have no logic to compare.
 set physical_only {}
@@ -17,4 +20,4 @@ foreach lib [[ord::get_db] getLibs] {
 }
 puts "netlist: [llength $physical_only] physical-only masters left out"
 
-write_verilog -remove_cells $physical_only $::env(FLOW_DIR)/3_place.v
+write_verilog -remove_cells $physical_only $netlist

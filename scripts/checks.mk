@@ -1,16 +1,21 @@
-# Project checks beside sign-off: scan flush, reset from X, SLVT share and the clock tree.
+# Project checks beside sign-off: scan flush, reset from X, SLVT share and the clock tree,
+# and a count of the hold cells.
 # Each *-bad target runs its check on a broken input kept under tests/cases and passes
 # only when the check fails on it.
 
 CHECKS_DIR ?= build/checks
-SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+# The clock tree stage re-stitches the chains, so the routed netlist (make final-netlist)
+# holds their order; right after placement the placed netlist and its chain list agree.
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SLVT_NETLIST ?= $(FLOW_DIR)/3_place.v
 CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 CLOCK_SPEF ?=
 export CLOCK_SPEF
+HOLD_DB ?= $(FLOW_DIR)/6_final.odb
+RESET_RTL ?= rtl
 
-.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad slvt slvt-bad clock-checks clock-checks-bad
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad slvt slvt-bad clock-checks clock-checks-bad hold-cells
 
 # Scan flush
 scan-flush:
@@ -30,7 +35,7 @@ scan-flush-bad:
 
 # Power-on reset from X
 reset-x:
-	@bash tools/reset_x.sh rtl $(CHECKS_DIR)/reset_x
+	@bash tools/reset_x.sh $(RESET_RTL) $(CHECKS_DIR)/reset_x
 
 reset-x-bad:
 	@rm -rf $(CHECKS_DIR)/reset_x_bad
@@ -86,3 +91,11 @@ clock-checks-bad:
 	@grep -q '^clock-checks slow FAIL: .*clk skew [0-9.]* ps OVER 5' $(CHECKS_DIR)/clock_bad/result.txt && \
 	    grep -q '^clock-checks fast FAIL: .*clk skew [0-9.]* ps OVER 5' $(CHECKS_DIR)/clock_bad/result.txt && \
 	    echo "clock-checks-bad: failed as expected"
+
+# Hold cells by endpoint class, with their area and power at the slow corner
+hold-cells:
+	@mkdir -p $(CHECKS_DIR)/hold_cells
+	@HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(CHECKS_DIR)/hold_cells/hold_cells.txt \
+	    $(LAYOUT) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells/hold_cells.log 2>&1 || \
+	    { tail -n 5 $(CHECKS_DIR)/hold_cells/hold_cells.log; echo "hold-cells: no count of $(HOLD_DB)"; exit 1; }
+	@cat $(CHECKS_DIR)/hold_cells/hold_cells.txt
