@@ -10,7 +10,7 @@ selects the predictor, adds the decoded MV difference and sends the final MVs to
 motion compensation. Programs for HEVC (merge and AMVP), AVC (median, spatial
 and temporal direct) and the AV1 reference stack are loaded over AXI4-Lite.
 
-The block is built flat in ASAP7 at 850 MHz, with about 50,000 standard cells
+The block is built flat in ASAP7 at 850 MHz, with about 85,000 standard cells
 and 16 SRAM macros. Ports, registers, formats and the exact function are in
 ``interface.rst``. This document explains how the block is built and why, and
 derives its sizes and margins.
@@ -218,12 +218,60 @@ and recorded in ``runs/``.
 Size
 ----
 
-At ``LANES`` = 8 the plan's estimate was about 56,000 cells: gather and lane
-registers 12k, vector registers with their selection 10k, prune 9k, scaling 5k,
-sequencer and scoreboard 5k, memory port 5k, left column and above-left store
-5k, the rest 5k. The first synthesis counts cells by unit, and ``LANES`` is
-then set within 6 to 12 to come nearest 50,000. The count and the decision are
-in ``runs/``.
+The requirements estimate about 50,000 standard cells, and the plan's own
+estimate at ``LANES`` = 8 was about 56,000: gather and lane registers 12k,
+vector registers with their selection 10k, prune 9k, scaling 5k, sequencer and
+scoreboard 5k, memory port 5k, left column and above-left store 5k, the rest
+5k. The frozen RTL synthesizes to 84,812 cells as the sign-off command counts
+them (run r05, RTL of commit 8dbe52b), 84,298 of them logic cells. By unit, the
+project's count of standard cells in the same netlist (``make count-cells``)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Planned
+   * - ``u_vrf`` vector registers, with the gather crossbar merged in
+     - 27,727
+     - 3,072
+     - 10k
+   * - ``u_mem`` gather, neighbour and collocated stores, scratch
+     - 22,944
+     - 9,368
+     - 22k
+   * - ``u_list`` prune, sort, select, concatenate, fill
+     - 9,688
+     - 2,615
+     - 9k
+   * - ``u_arith`` scaling and MVD add
+     - 7,156
+     - 1,249
+     - 5k
+   * - ``u_seq`` sequencer and scoreboard
+     - 5,290
+     - 1,324
+     - 5k
+   * - top-level glue, AXI4-Lite, AXI4, output, record input, resets
+     - 10,225
+     - 2,316
+     - 5k
+   * - total
+     - 83,030
+     - 19,944
+     - 56k
+
+The count is 1.7 times the requirements' estimate, and most of the excess lies
+where the plan fixed the structure. The four vector registers of eight lanes
+have five write ports and six read ports, and synthesis folds the gather's
+crossbar into their write selection, so ``u_vrf`` is 2.8 times its estimate.
+The left column and the above-left store are 96 units of flip-flops (7,500
+flops), which is most of ``u_mem``'s flops. Six lanes would save about 10,000
+cells but leave the block well above 50,000 and no longer hold an 8-candidate
+list in one register, so ``LANES`` stays at 8 (run r01). Scan, the clock tree,
+repair and hold cells bring the placed layout to 109,417 cells (run r05).
 
 Timing
 ------
@@ -427,7 +475,12 @@ Test
 Every flop is a scan flop (SDFH, which has only QN) after an odb swap that
 follows the floorplan. The chains are stitched by location after global
 placement into eight chains of equal length, and no chain ends on a
-synchronizer's first stage. Clock gates are ICGx1 with SE on ``scan_en``, which
+synchronizer's first stage. Once the clock tree is built they are stitched
+again in tree order: the flops of one clock gate, or of one ungated leaf, stay
+together, each next flop the nearest one. Stitched by location, a chain
+changed clock gate every few flops, and a link between two gates shares so
+little of the tree that the 5% derates on the rest took its hold margin, so
+8,160 scan-in pins needed hold cells (run r05). In tree order 46 do. Clock gates are ICGx1 with SE on ``scan_en``, which
 has a buffer tree. In ``func`` mode ``scan_en`` is 0 by case analysis. A project
 simulation shifts a pattern through every chain.
 
@@ -439,7 +492,14 @@ store and the lane registers. It must add no cycle and keep outline and pins.
 We provide for it from the start: the collocated read data is registered at the
 macro and passes only a short multiplexer before the lane register, that path
 keeps 100 ps of slack at the frozen layout, and the area just north of the
-collocated macros stays at 60% density or less.
+collocated macros stays at 60% density or less. The capture registers and the
+hold register are kept in that area by a placement region. The rows beside the
+macros' pins are cut by the macro halos, and placed freely these registers
+drifted up to 150 um east towards the vector registers, so the check would
+have started on long wires. Synthesis folds the gather's AND-OR level into the
+vector registers' write selection, so on the layout the path from the ``avail``
+bit to a lane register is about eleven cells deep (run r05). ``make
+eco-margin`` reports the path group's worst slack and the area's density.
 
 Collocated range check
 ----------------------

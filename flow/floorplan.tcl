@@ -220,6 +220,25 @@ source flow/pins.tcl
 set swapped [swap_scan_flops]
 if {$swapped != $flop_count} { error "floorplan: $swapped flops swapped, $flop_count expected" }
 
+# Collocated registers
+# The capture registers of the collocated macros and the hold register stay in the ECO
+# area. Placed freely they drift towards the vector registers, up to 150 um east, and the
+# range check that the ECO taps from them would start on long wires.
+set col_region [odb::dbRegion_create $block col_registers]
+$col_region setRegionType INCLUSIVE
+odb::dbBox_create $col_region $eco_left $eco_low $eco_right $eco_high
+set col_group [odb::dbGroup_create $col_region col_registers]
+set col_registers 0
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_mem/u_col/(g_half\[\d\]\.g_half\d\.u_col_(mv|mode)\d/rdata|rd_hold_data)\[} $name]} {
+        $col_group addInst $inst
+        incr col_registers
+    }
+}
+puts "keep-outs: $col_registers collocated registers kept in the ECO area"
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
