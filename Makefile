@@ -7,7 +7,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
-.PHONY: all ci test ucode bench lock signoff early checks clean
+.PHONY: all ci test ucode bench lock signoff frozen-checks early checks clean
 
 all: place
 
@@ -21,13 +21,24 @@ include eco/eco.mk
 ucode:
 	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
 
-# whole sign-off of the routed layout, then the project's own checks on it
-signoff: gds
+# Sign-off of the frozen layout and of the ECO, each followed by the project's own checks
+# on it. SIGNOFF_ARGS passes options to the sign-off command (--record for a recorded run).
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+signoff: gds final-netlist eco eco-netlist
+	status=0; \
+	$(SIGNOFF) run signoff/mvp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) frozen-checks || status=1; \
+	$(SIGNOFF) run signoff/mvp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+frozen-checks: gds final-netlist
 	status=0; \
 	$(MAKE) equivalence || status=1; \
-	$(MAKE) -k scan-flush slvt reset-x || status=1; \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state SLVT_NETLIST=$(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) -k eco-margin worst-paths hold-cells || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
-	$(SIGNOFF) run signoff/mvp.toml -j $(THREADS) || status=1; \
 	exit $$status
 
 # function checks on the RTL

@@ -53,12 +53,27 @@ check floorplan-bad make check-floorplan-bad
 check equivalence make equivalence
 
 # scan chains flushed in simulation, SLVT share, four-state reset, with their bad cases
-check scan-flush make scan-flush
-check scan-flush-bad make scan-flush-bad
+# (the placed netlist and the chain list of placement; the clock tree stage re-stitches later)
+check scan-flush make scan-flush SCAN_NETLIST=build/flow/3_place.v
+check scan-flush-bad make scan-flush-bad SCAN_NETLIST=build/flow/3_place.v
 check slvt make slvt
 check slvt-bad make slvt-bad
 check reset-x make reset-x
 check reset-x-bad make reset-x-bad
+
+# every bench run in the four-state simulator, with its bad case
+check bench-4state make bench-4state
+check bench-4state-bad make bench-4state-bad
+
+# the ECO's patched copy: its bench in the four-state simulator, and its new cases failing
+# on the frozen RTL
+check eco-bench make eco-src bench-4state DESIGN=build/eco/design.json CHECKS_DIR=build/eco/checks
+check eco-bench-frozen make eco-bench-frozen
+
+# the ECO's design file and bench in the sign-off command (in the background)
+echo "=== eco-function: signoff run signoff/mvp_eco.toml --only design,bench (in the background)"
+signoff run signoff/mvp_eco.toml --only design,bench --out build/signoff/ci-eco > build/ci/eco-function.log 2>&1 &
+eco_function_job=$!
 
 # constraints and taps on the placed DEF
 check early make early
@@ -66,6 +81,9 @@ check early make early
 wait "$function_job"
 report function $?
 tail -n 5 build/ci/function.log
+wait "$eco_function_job"
+report eco-function $?
+tail -n 5 build/ci/eco-function.log
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

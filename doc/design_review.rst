@@ -236,3 +236,78 @@ Second review
      - ``SORT``, a stable sort by weight over a lane range, in the list unit.
      - ``av1``: ``review5_sort_by_weight_own_program``,
        ``review5_av1_program_weights``
+
+ECO: collocated range check
+---------------------------
+
+Cases that the range check could get wrong, as settled in the interface and
+the plan before the patch was written. The bench cases are in the run
+``+test=col_range`` of the ECO's bench, which fails on the frozen RTL (``make
+eco-bench-frozen``) and passes on the patched one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A uni-predicted HEVC unit (``use1`` = 0) whose unused ``mv1`` holds a
+       leftover of 20000. A check of all 64 MV bits drops a valid candidate.
+     - high
+     - Only the components of the lists that the unit uses are checked.
+     - ``col_range``: ``col_range_unused_lists_kept``, ``col_range_hevc_4``
+   * - E2
+     - ``mv0_x`` = 16384 and -16384 must be kept and 16385 and -16385 dropped;
+       a check on bit 14 alone drops 16384.
+     - high
+     - A component is outside when ``v[15] != v[14]`` and ``v[15] |
+       (v[13:0] != 0)``.
+     - ``col_range``: ``col_range_edges_used_lists``,
+       ``col_range_probe_both_halves``
+   * - E3
+     - The bottom-right unit reaches the lanes from the collocated hold
+       register one cycle after its read. A check on the centre read path
+       alone leaves ``COL_BR`` unchecked, and HEVC's fallback to the centre
+       never happens.
+     - high
+     - The check sits on each half's read data before the hold register, so
+       both reads are checked, and the program's ``BRANCH unavail`` takes the
+       centre unit.
+     - ``col_range``: ``col_range_br_and_ctr_apart``, ``col_range_hevc_0`` to
+       ``col_range_hevc_3``
+   * - E4
+     - The check placed in the RTL after the hold register but in the layout
+       before it changes the next state of different registers, and the
+       equivalence of the ECO netlist with the patched RTL fails.
+     - medium
+     - RTL and layout put the check on the same nets, right after the capture
+       registers; only the hold register's bit 78 and the lane registers
+       change their next state (``eco/10_rtl.patch``).
+     - sign-off ``equiv`` and ``make eco-equivalence`` on the ECO layout
+   * - E5
+     - The check adds a register stage, so ``GATHER`` takes five cycles and
+       every program's timing assumptions break.
+     - high
+     - The check is combinational between the capture registers and their
+       loads, inside the 100 ps kept on that path.
+     - gather-latency assertion in every bench run; ``make eco-margin`` on the
+       frozen layout, ``eco_paths.txt`` of the ECO stage
+   * - E6
+     - The frozen layout is filled, so the check's cells find no sites, and a
+       new placement would move frozen cells.
+     - medium
+     - The ECO area north of the collocated macros keeps free rows, and the
+       ECO stage removes fillers only in the gaps that the new cells take
+       there, with every other cell locked.
+     - sign-off ``frozen`` (placement kept, fillers of rows 175 to 265
+       excepted); ``eco_changes.txt`` of the ECO stage
+   * - E7
+     - Scaling after the check: an edge value that is kept (16384) is scaled
+       past the range and must not be dropped afterwards.
+     - low
+     - The check applies to the stored unit only, not to the scaled result.
+     - ``col_range``: ``col_range_hevc_5``

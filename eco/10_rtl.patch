@@ -13,8 +13,12 @@ Registers whose next state changes:
 No other register's next state changes. The capture registers keep their
 function, and so does every register that reads the lane registers.
 
---- a/rtl/mvp_col_store.sv	2026-12-20 23:25:21.010306404 +0000
-+++ b/rtl/mvp_col_store.sv	2026-12-20 23:25:53.121807379 +0000
+The gather gains two assertions and no logic: every issue writes its lanes
+back exactly four cycles later, into the register and quad that it named.
+
+diff -ru a/rtl/mvp_col_store.sv b/rtl/mvp_col_store.sv
+--- a/rtl/mvp_col_store.sv	2026-12-21 00:26:25.786864650 +0000
++++ b/rtl/mvp_col_store.sv	2026-12-21 00:26:25.798550448 +0000
 @@ -1,7 +1,9 @@
  // Collocated store: two halves of 256 units, one in use by the gather and one filled from memory.
  // A gather reads the bottom-right entry and then the centre entry of its half in consecutive
@@ -95,3 +99,18 @@ function, and so does every register that reads the lane registers.
      // hold register
      always_ff @(posedge clk) begin
          read_q <= rd_ce;
+diff -ru a/rtl/mvp_gather.sv b/rtl/mvp_gather.sv
+--- a/rtl/mvp_gather.sv	2026-12-21 00:26:25.786934484 +0000
++++ b/rtl/mvp_gather.sv	2026-12-21 00:26:58.898525230 +0000
+@@ -289,4 +289,11 @@
+         assign wb_data[index] = lane[index % 4];
+     end
+ 
++    // The collocated range check must not add a stage: every issue writes its lanes back
++    // exactly four cycles later, into the register and quad that it named.
++    a_four_cycles: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++        (wb_valid === 1'b1) == $past(issue === 1'b1, 4));
++    a_write_target: assert property (@(posedge clk) disable iff (rst !== 1'b0)
++        wb_valid === 1'b1 |-> wb_vd == $past(vd, 4) && wb_lanes == LANES'(4'hf) << (4 * $past(quad, 4)));
++
+ endmodule

@@ -2,32 +2,20 @@ Collocated range check: reference model and testbench
 
 The model reads a collocated unit as unavailable when a component of a list
 that it uses lies outside -16384 to 16384, for COL_BR and COL_CTR in both
-halves. The bench gains +test=col_range: every used component at 16384,
--16384, 16385 and -16385 in both halves, values outside the range in unused
-lists, the HEVC merge and AMVP fallback to the centre unit, edge values that
-the temporal scaling moves, AVC temporal direct on a failing centre unit, and
-HEVC traffic with such units mixed in. Every run also checks that a gather
-writes its lanes back exactly four cycles after issue. The L4 limit cases of
-+test=neighbours move their collocated MVs to the edges of the range, so that
-the scaling still meets them, with expected values worked out again from the
-formulas.
+halves. The bench gains test_col_range, which the neighbour run calls after
+its own cases and a second power-on (the sign-off bench allows twelve runs):
+every used component at 16384, -16384, 16385 and -16385 in both halves,
+values outside the range in unused lists, the HEVC merge and AMVP fallback to
+the centre unit, edge values that the temporal scaling moves, AVC temporal
+direct on a failing centre unit, and HEVC traffic with such units mixed in.
+The L4 limit cases of the neighbour run move their collocated MVs to the edges
+of the range, so that the scaling still meets them, with expected values
+worked out again from the formulas. The gather's four-cycle latency is
+asserted in the RTL patch.
 
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-20 23:29:56.032974231 +0000
-+++ b/design.json	2026-12-20 23:31:26.418123025 +0000
-@@ -101,7 +101,8 @@
-       "+test=neighbours +seed=5",
-       "+test=av1",
-       "+test=avc +seed=6",
--      "+test=random +seed=7"
-+      "+test=random +seed=7",
-+      "+test=col_range +seed=8"
-     ]
-   },
-   "spec": "doc/interface.rst",
 diff -ruN a/model/mvp_model_pkg.sv b/model/mvp_model_pkg.sv
---- a/model/mvp_model_pkg.sv	2026-12-20 23:29:56.032101874 +0000
-+++ b/model/mvp_model_pkg.sv	2026-12-20 23:30:01.393896678 +0000
+--- a/model/mvp_model_pkg.sv	2026-12-21 00:26:19.617800622 +0000
++++ b/model/mvp_model_pkg.sv	2026-12-21 00:26:19.631909500 +0000
 @@ -123,6 +123,18 @@
      return l[80 + 8*list +: 8];
    endfunction
@@ -70,57 +58,9 @@ diff -ruN a/model/mvp_model_pkg.sv b/model/mvp_model_pkg.sv
                  value[76] = 1'b1;
                end
 diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
---- a/tb/mvp_tb.sv	2026-12-20 23:29:56.032417481 +0000
-+++ b/tb/mvp_tb.sv	2026-12-20 23:30:14.892608763 +0000
-@@ -178,6 +178,47 @@
-       w_beats++;
-   end
- 
-+  // Gather timing, from the ports of the gather unit: every issue writes its lanes back exactly
-+  // four cycles later, and no gather issues in the cycle after another (busy for 2 cycles).
-+  // The pipeline empties on the core reset, so the history does too.
-+  bit [3:0]   gather_issued = '0;
-+  logic [1:0] gather_vd [4];
-+  logic [1:0] gather_quad [4];
-+  int         gathers_timed = 0;
-+
-+  always @(posedge clk) begin
-+    if (env != null) begin
-+      if (dut.u_mem.u_gather.rst !== 1'b0) begin
-+        gather_issued = '0;
-+      end else begin
-+        bit               written;
-+        bit               issued;
-+        logic [LANES-1:0] lanes;
-+        written = dut.u_mem.u_gather.wb_valid === 1'b1;
-+        issued = dut.u_mem.u_gather.issue === 1'b1;
-+        for (int lane = 0; lane < LANES; lane++)
-+          lanes[lane] = lane / 4 == int'(gather_quad[3]);
-+        if (written != gather_issued[3])
-+          env.fail($sformatf("gather write-back %s four cycles after %s",
-+                             written ? "seen" : "missing", gather_issued[3] ? "an issue" : "no issue"));
-+        else if (written && (dut.u_mem.u_gather.wb_vd !== gather_vd[3] || dut.u_mem.u_gather.wb_lanes !== lanes))
-+          env.fail($sformatf("gather write-back to V%0d lanes %b, issued for V%0d quad %0d",
-+                             dut.u_mem.u_gather.wb_vd, dut.u_mem.u_gather.wb_lanes, gather_vd[3], gather_quad[3]));
-+        if (written)
-+          gathers_timed++;
-+        if (issued && gather_issued[0])
-+          env.fail("a gather issued in the cycle after another");
-+        gather_issued = {gather_issued[2:0], issued};
-+        for (int k = 3; k > 0; k--) begin
-+          gather_vd[k] = gather_vd[k - 1];
-+          gather_quad[k] = gather_quad[k - 1];
-+        end
-+        gather_vd[0] = dut.u_mem.u_gather.vd;
-+        gather_quad[0] = dut.u_mem.u_gather.quad;
-+      end
-+    end
-+  end
-+
-   // Configuration as written over AXI4-Lite
-   int         cfg_log2;
-   int         cfg_nref_m1;
-@@ -416,6 +457,37 @@
+--- a/tb/mvp_tb.sv	2026-12-21 00:26:19.617345703 +0000
++++ b/tb/mvp_tb.sv	2026-12-21 00:26:22.307503714 +0000
+@@ -416,6 +416,37 @@
      put_beat(cfg_col_base + 32'(4096*index + 16*entry), {32'h0, unit});
    endtask
  
@@ -158,16 +98,26 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
    task automatic clear_row_slot(int index);
      for (int k = 0; k < 32; k++)
        put_beat(cfg_row_base + 32'(512*index + 16*k), '0);
-@@ -530,6 +602,8 @@
+@@ -530,6 +561,7 @@
        env.fail($sformatf("%0d faults in the stimulus or program found by the model", env.model.model_errors));
      $display("%0d record beats, %0d results, %0d read and %0d write bursts, %0d error responses, %0d cycles",
               env.beats_accepted, env.results_seen, env.read_bursts, env.write_bursts, env.error_responses, env.cycle);
-+    $display("%0d gathers timed, %0d collocated reads dropped by the range check", gathers_timed,
-+             env.model.col_range_drops);
++    $display("%0d collocated reads dropped by the range check", env.model.col_range_drops);
      if (env.errors == 0)
        $display("BENCH PASS");
      else
-@@ -569,6 +643,7 @@
+@@ -573,10 +605,17 @@
+       "lite_reset": test_lite_reset();
+       "axi_drain": test_axi_drain();
+       "hazards": test_hazards();
+-      "neighbours": test_neighbours();
++      // The sign-off bench allows twelve runs, so the range cases ride on the neighbour run.
++      "neighbours": begin
++        test_neighbours();
++        rst_n <= 1'b0;
++        lite_rst_n <= 1'b0;
++        test_col_range();
++      end
        "av1": test_av1();
        "avc": test_avc();
        "random": test_random();
@@ -176,8 +126,8 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
      endcase
      finish_bench();
 diff -ruN a/tb/mvp_tb_programs.sv b/tb/mvp_tb_programs.sv
---- a/tb/mvp_tb_programs.sv	2026-12-20 23:29:56.032498572 +0000
-+++ b/tb/mvp_tb_programs.sv	2026-12-20 23:30:04.331863145 +0000
+--- a/tb/mvp_tb_programs.sv	2026-12-21 00:26:19.617515259 +0000
++++ b/tb/mvp_tb_programs.sv	2026-12-21 00:26:19.634266578 +0000
 @@ -406,6 +406,21 @@
      return p;
    endfunction
@@ -201,9 +151,9 @@ diff -ruN a/tb/mvp_tb_programs.sv b/tb/mvp_tb_programs.sv
    function automatic tb_program send_run(int base);
      tb_program p = new(base);
 diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
---- a/tb/mvp_tb_tests.svh	2026-12-20 23:29:56.032537869 +0000
-+++ b/tb/mvp_tb_tests.svh	2026-12-20 23:38:26.199952688 +0000
-@@ -1089,11 +1089,12 @@
+--- a/tb/mvp_tb_tests.svh	2026-12-21 00:26:19.617582866 +0000
++++ b/tb/mvp_tb_tests.svh	2026-12-21 00:26:19.634866546 +0000
+@@ -1190,11 +1190,12 @@
        end
      end
      configure();
@@ -218,7 +168,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
        int tds [8] = '{0, 1, -1, 127, -128, 4, -3, 64};
        for (int e = 0; e < 32; e++) begin
          unit = make_lane(mvs[e % 4], mvs[(e + 1) % 4], 0, 0, 1'b1, 1'b0, 0, 0, tds[e % 8], 0, e % 11 == 5);
-@@ -1113,11 +1114,11 @@
+@@ -1214,11 +1215,11 @@
      feed(records);
      wait_quiet();
      // Expected values worked out from the scaling and MVD formulas, PU by PU
@@ -235,7 +185,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      expect_mv(first + 2, 1, -32768, -32768, "AVC temporal scaling, PU 1");
      expect_mv(first + 3, 0, -32768, -32768, "AVC MVD add, PU 1");
      expect_mv(first + 3, 1, -32768, -32768, "AVC MVD add, PU 1");
-@@ -1125,28 +1126,28 @@
+@@ -1226,28 +1227,28 @@
      expect_mv(first + 4, 1, -32768, 32767, "HEVC temporal scaling, PU 2");
      expect_mv(first + 5, 0, -31768, 31767, "HEVC MVD add, PU 2");
      expect_mv(first + 5, 1, -31768, -31769, "HEVC MVD add, PU 2");
@@ -282,7 +232,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      expect_mv(first + 17, 0, 32767, 32767, "AVC temporal scaling, PU 9");
      expect_mv(first + 17, 1, 32767, 32767, "AVC temporal scaling, PU 9");
      expect_mv(first + 18, 0, 32767, 0, "AVC MVD add, PU 9");
-@@ -1155,58 +1156,58 @@
+@@ -1256,58 +1257,58 @@
      expect_mv(first + 19, 1, 32767, -32768, "HEVC temporal scaling, PU 10");
      expect_mv(first + 20, 0, -1, 0, "HEVC MVD add, PU 10");
      expect_mv(first + 20, 1, -1, 0, "HEVC MVD add, PU 10");
@@ -380,7 +330,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      expect_mv(first + 47, 0, 32767, 32767, "AVC temporal scaling, PU 25");
      expect_mv(first + 47, 1, 32767, 32767, "AVC temporal scaling, PU 25");
      expect_mv(first + 48, 0, -1, -1, "AVC MVD add, PU 25");
-@@ -1215,21 +1216,21 @@
+@@ -1316,21 +1317,21 @@
      expect_mv(first + 49, 1, 32767, -32768, "HEVC temporal scaling, PU 26");
      expect_mv(first + 50, 0, -31769, 31768, "HEVC MVD add, PU 26");
      expect_mv(first + 50, 1, -31769, -31768, "HEVC MVD add, PU 26");
@@ -414,7 +364,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      expect_mv(first + 58, 1, 0, 0, "AVC temporal scaling, PU 31");
      expect_mv(first + 59, 0, -32768, -32768, "AVC MVD add, PU 31");
      expect_mv(first + 59, 1, -32768, -32768, "AVC MVD add, PU 31");
-@@ -1238,15 +1239,15 @@
+@@ -1339,15 +1340,15 @@
      stop_core();
  
      // AVC direct whose scaled mv0 clips (L4): tb = 4 with td = 1 gives the factor 1023, with
@@ -433,7 +383,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      start_core(260);
      records.delete();
      records.push_back(make_record(ctu_header(0, 0, 1'b1, 1'b0), ctu_payload(0, 32, 0)));
-@@ -1258,9 +1259,9 @@
+@@ -1359,9 +1360,9 @@
      feed(records);
      wait_quiet();
      expect_mv(first, 0, 32767, -32768, "AVC direct mv0, td 1");
@@ -445,7 +395,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      check_status("after the clipped direct cases");
      case_end();
      stop_core();
-@@ -1796,3 +1797,308 @@
+@@ -1897,3 +1898,308 @@
      check_memory("the random program");
      case_end();
    endtask

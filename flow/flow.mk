@@ -11,7 +11,7 @@ LATE_SCRIPTS := flow/corners.tcl flow/corner_liberty.tcl flow/reports.tcl flow/s
 export FLOW_DIR
 export SYNTH_NETLIST := $(NETLIST)
 
-.PHONY: synth floorplan place cts route final gds handoff early checks check-floorplan check-floorplan-bad count-cells
+.PHONY: synth floorplan place cts route final final-netlist gds early checks check-floorplan check-floorplan-bad count-cells
 
 synth:
 	$(STAGE) $(SYNTH_DIR)/synth.stamp $(SYNTH_DIR)/synth.log "$(NETLIST)" \
@@ -35,9 +35,9 @@ place: floorplan
 
 cts: place
 	$(STAGE) $(FLOW_DIR)/4_cts.stamp $(FLOW_DIR)/logs/4_cts.log "$(FLOW_DIR)/4_cts.odb" \
-	    -- $(FLOW_DIR)/3_place.odb constraints/mvp_func.sdc flow/cts.tcl $(LATE_SCRIPTS) \
+	    -- $(FLOW_DIR)/3_place.odb constraints/mvp_func.sdc flow/cts.tcl flow/scan.tcl $(LATE_SCRIPTS) \
 	    -- $(LAYOUT) flow/cts.tcl
-	@grep -E '^(sram clock|4_cts)' $(FLOW_DIR)/logs/4_cts.log
+	@grep -E '^(sram clock|scan|4_cts)' $(FLOW_DIR)/logs/4_cts.log
 
 route: cts
 	$(STAGE) $(FLOW_DIR)/5_route.stamp $(FLOW_DIR)/logs/5_route.log "$(FLOW_DIR)/5_route.odb" \
@@ -51,35 +51,29 @@ final: route
 	    -- $(LAYOUT) flow/final.tcl
 	@grep -E '^6_final' $(FLOW_DIR)/logs/6_final.log
 
+# Routed netlist, for the scan flush: the clock tree stage re-stitches the chains, so the
+# placed netlist no longer holds their order.
+final-netlist: final
+	$(STAGE) $(FLOW_DIR)/6_netlist.stamp $(FLOW_DIR)/logs/6_netlist.log "$(FLOW_DIR)/6_final.v" \
+	    -- $(FLOW_DIR)/6_final.odb flow/write_netlist.tcl $(FLOW_SCRIPTS) \
+	    -- env NETLIST_DB=$(FLOW_DIR)/6_final.odb NETLIST_FILE=$(FLOW_DIR)/6_final.v $(LAYOUT) flow/write_netlist.tcl
+
 # The GDS keeps every cell as an instance of its own layout; the SRAM models have none.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= $(or $(PYTHON_EXE),python3)
+MERGE_GDS := $(PYTHON) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
+    --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+    --allow-empty 'fake(ram|regfile).*' --top mvp_top
 gds: final
 	$(STAGE) $(FLOW_DIR)/6_final_gds.stamp $(FLOW_DIR)/logs/6_final_gds.log "$(FLOW_DIR)/6_final.gds" \
 	    -- $(FLOW_DIR)/6_final.def flow/merge_gds.py \
-	    -- $(PYTHON) flow/merge_gds.py --def $(FLOW_DIR)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	        --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef) \
-	        --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	        --allow-empty 'fake(ram|regfile).*' --top mvp_top --output $(FLOW_DIR)/6_final.gds
+	    -- $(MERGE_GDS) --def $(FLOW_DIR)/6_final.def --output $(FLOW_DIR)/6_final.gds
 	@cat $(FLOW_DIR)/logs/6_final_gds.log
 	$(STAGE) $(FLOW_DIR)/6_final_image.stamp $(FLOW_DIR)/logs/6_final_image.log "$(FLOW_DIR)/reports/layout.png" \
 	    -- $(FLOW_DIR)/6_final.def flow/image.tcl \
 	    -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/image.tcl
-
-# Hand-off views: GDS, netlist, LEF, SPEF and Liberty at SS and FF, and the SDC of each mode
-HANDOFF_DIR ?= build/handoff
-handoff: gds
-	mkdir -p $(HANDOFF_DIR)
-	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
-	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
-	$(STAGE) $(HANDOFF_DIR)/fast.stamp $(HANDOFF_DIR)/fast.log "$(HANDOFF_DIR)/mvp_top_fast.lib" \
-	    -- $(FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/handoff.tcl
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/mvp_top.gds
-	cp constraints/mvp_func.sdc constraints/mvp_shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
 
 early: place
 	$(SIGNOFF) run signoff/mvp.toml --early $(FLOW_DIR)/3_place.def

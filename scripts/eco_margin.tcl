@@ -6,7 +6,9 @@ proc setting {name default} { expr {[info exists ::env($name)] && $::env($name) 
 set sdc_file [setting ECO_SDC $func_sdc]
 set spef_file [setting ECO_SPEF ""]
 set report_file [setting ECO_REPORT eco_margin.txt]
-set margin 100.0
+# The frozen layout keeps 100 ps for the range check. On the ECO layout the check has
+# taken it, and the path must still meet setup (ECO_MARGIN = 0).
+set margin [setting ECO_MARGIN 100.0]
 
 set failures {}
 proc fail {message} { lappend ::failures $message }

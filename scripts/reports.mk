@@ -6,6 +6,7 @@ FLOW_DIR ?= build/flow
 REPORTS_DIR ?= build/reports
 SPEF_SS ?=
 SPEF_FF ?=
+ECO_MARGIN ?= 100
 
 .PHONY: eco-margin eco-margin-bad worst-paths
 
@@ -13,7 +14,7 @@ SPEF_FF ?=
 # $(1) is the SDC and $(2) the folder for the report and log
 define eco_margin
 mkdir -p $(2); rm -f $(2)/eco_margin.txt; \
-    FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(1) ECO_SPEF=$(SPEF_SS) ECO_REPORT=$(2)/eco_margin.txt \
+    FLOW_DIR=$(FLOW_DIR) ECO_SDC=$(1) ECO_SPEF=$(SPEF_SS) ECO_MARGIN=$(ECO_MARGIN) ECO_REPORT=$(2)/eco_margin.txt \
         timeout 1800 $(LAYOUT) scripts/eco_margin.tcl > $(2)/eco_margin.log 2>&1; \
     status=$$?; \
     grep -E '^eco-margin( PASS| FAIL|:)' $(2)/eco_margin.log; \
