@@ -303,8 +303,8 @@ eco-bench-frozen``) and passes on the patched one.
      - The ECO area north of the collocated macros keeps free rows, and the
        ECO stage removes fillers only in the gaps that the new cells take
        there, with every other cell locked.
-     - sign-off ``frozen`` (placement kept, fillers of rows 175 to 265
-       excepted); ``eco_changes.txt`` of the ECO stage
+     - sign-off ``frozen`` (placement kept, no cell moved or removed);
+       ``eco_changes.txt`` of the ECO stage
    * - E7
      - Scaling after the check: an edge value that is kept (16384) is scaled
        past the range and must not be dropped afterwards.

@@ -254,7 +254,7 @@ foreach half {0 1} {
         $iterm connect $checked
         incr moved_loads
     }
-    add_cell OR3x4 h${half}_avail [list A $avail B [lindex $list_bad 0] C [lindex $list_bad 1] Y $checked]
+    add_cell OR3x4 h${half}_avail_gate [list A $avail B [lindex $list_bad 0] C [lindex $list_bad 1] Y $checked]
     lappend touched_nets $avail
 }
 puts [format "eco: %d cells added, %d nets added, %d loads moved, %d fillers removed" \

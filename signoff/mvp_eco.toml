@@ -16,11 +16,14 @@ gds = "$eco/flow/6_final.gds"
 [frozen]
 start = "$frozen/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_17[5-9]_*", "FILLER_1[89][0-9]_*", "FILLER_2[0-5][0-9]_*", "FILLER_26[0-5]_*"]
-reason = "the ECO stage removes fillers in rows 175 to 265, the ECO area, where the range check's cells take their sites"
+reason = "the ECO stage adds the range check's cells in filler gaps of the ECO area and moves no other cell"
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[mode]]
