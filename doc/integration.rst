@@ -3,7 +3,8 @@ Integration notes
 
 These notes are for the SoC team that places Eglantine-MVP in a decode core.
 Port behaviour, formats and registers are in ``interface.rst``; the plan and
-its budgets are in ``plan.rst``.
+its budgets are in ``plan.rst``. The block handed over is the ECO layout: the
+frozen design with the range check on collocated MVs (see The ECO below).
 
 Pins
 ----
@@ -33,13 +34,91 @@ Within a channel, ports come in name order and buses bit by bit from 0.
 Clocks
 ------
 
-``clk`` is the core clock at 850 MHz. The block's tree starts at the pin, so
-the SoC tree must end there. The block divides ``clk`` by two for its AXI4-Lite
-port. The SoC side of that port must run on a 425 MHz clock in phase with it:
-``lite_phase`` is high in the ``clk`` cycle that ends with a rising edge of the
-block's ``clk_lite``. Budgets at the AXI4-Lite pins count from that edge. No
-other clock enters the block, and no signal crosses asynchronously except the
-two reset pins.
+``clk`` is the core clock at 850 MHz (1176 ps). Its pin sits at the south-west
+corner, and the block's own tree starts there, so the SoC tree must end at the
+pin and balance the block's insertion delay against the registers that talk to
+its ports. The routed tree, measured by ``make clock-checks`` on the ECO
+layout with extracted parasitics (the mean arrival at the registers, which the
+port budgets assume):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+     - Skew at SS (ps)
+     - Limit
+   * - ``clk``
+     - 296.8
+     - 206.0
+     - 40.6
+     - 350 ps insertion, 80 ps skew
+   * - ``clk_lite``
+     - 274.5
+     - 191.6
+     - 11.1
+     - 420 ps insertion, 80 ps skew
+
+The registers behind the ports lie within 16.7 ps (SS) and 17.5 ps (FF) of the
+mean arrival. These figures are from the ECO layout of commit e2a4854; the
+frozen layout (run r06) measures the same to 0.1 ps.
+
+The block divides ``clk`` by two for its AXI4-Lite port. ``clk_lite`` is ``clk``
+through a clock gate whose enable toggles every cycle, so it is synchronous to
+``clk``. The SoC side of the port must run on a 425 MHz clock in phase with it:
+``lite_phase`` is high in the ``clk`` cycle that ends with a rising edge of
+``clk_lite``. No other clock enters the block, and no signal crosses
+asynchronously except the two reset pins.
+
+Port timing
+-----------
+
+Each budget is an external delay against the rising edge of the port's clock
+at the registers, that is, the edge at the pin plus the insertion delay above.
+The stand-alone SDCs of the hand-off (``make handoff``) state them against the
+clock pins: input delays there include the insertion delay and output delays
+have it taken off, the SS figure for setup and the FF figure for hold. The
+minimum delay of every port is 0. What is left for the block is the period
+less the external delay and the 35 ps setup uncertainty. In shift mode every
+port has 2000 ps of the 5000 ps period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, max (ps)
+     - Left for the block (ps)
+   * - ``ed_valid``, ``ed_data``, ``ed_ready``
+     - ``clk``
+     - 470
+     - 671
+   * - ``mc_ready``, ``mc_valid``, ``mc_data``
+     - ``clk``
+     - 530
+     - 611
+   * - ``m_axi_*``
+     - ``clk``
+     - 600
+     - 541
+   * - ``s_axil_*``
+     - ``clk_lite``
+     - 1175
+     - 1142
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``lite_phase``
+     - ``clk``
+     - 470 (40% of the period)
+     - 671
+   * - ``rst_n``, ``lite_rst_n``
+     - none
+     - 470 to the first synchronizer stage
+     - 
+
+Inputs are timed with a BUFx4 driver and outputs with a 5 fF load. The five
+AXI4-Lite handshake outputs have a whole ``clk_lite`` period from the ``clk``
+register that gates them (a two-cycle path on ``clk``, held by an assertion in
+``mvp_clock_reset``).
 
 Reset sequence
 --------------
@@ -81,19 +160,119 @@ The memory that the AXI4 manager reads and writes is laid out by software:
      - ``ROW_BASE``
      - 512 bytes
 
+Scan
+----
+
+Every flip-flop is a scan flop on one of eight chains, stitched after the clock
+tree in tree order. ``scan_en`` = 1 shifts all chains, and shift runs at 200
+MHz at most (the ``shift`` mode). The scan flops have only an inverted output,
+so a bit inverts at every stage; ``make scan-flush`` shifts a pattern through
+each chain and counts the inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length (flops)
+     - In, out
+   * - 0 and 1
+     - 2507
+     - ``scan_in[i]``, ``scan_out[i]``
+   * - 2 to 7
+     - 2506
+     - ``scan_in[i]``, ``scan_out[i]``
+
+``make handoff`` writes the chains' order and ends to
+``mvp_top_scan_chains.txt``. No chain ends on a reset synchronizer's first
+stage. Clock gates take ``scan_en`` as their test enable.
+
 Power
 -----
 
-VDD and VSS come in on the M9 straps of the block's grid, which are meant to sit
-under the SoC's bumps: VDD and VSS bumps each on a 40 um pitch. Signals use M1
-to M7 only. The static IR-drop budget of 3% per rail is the block's whole
-share; the plan derives the grid from it.
+VDD and VSS come in on the M9 straps of the block's grid, which are meant to
+sit under the SoC's bumps: VDD and VSS bumps each on a 40 um pitch, one 16 um
+pad a bump (``signoff/mvp.power.toml``). Signals use M1 to M7 only. The static
+IR-drop budget of 3% per rail is the block's whole share. The sign-off runs
+take the requirements' macro powers (3.0 mW for each 256x128 and 256x64 macro,
+1.8 mW for each 256x32 and 128x64 macro, each read every cycle) and the
+workload's activity.
+
+Macros
+------
+
+The block holds 16 SRAM macros of the kit's abstract memories: two
+``fakeram_256x128`` (microcode), eight ``fakeram_256x64`` and
+``fakeram7_256x32`` pairs for the above-row store (four pairs) and the
+collocated store (two pairs), and two ``fakeregfile_128x64`` (scratch). Their
+Liberty has a typical view only, so their timing takes a 10% derate either way
+and every figure that rests on them (read paths, power, IR drop) is an
+estimate. They have no layout of their own in the GDS: the SoC's memory
+compiler views replace them.
+
+Throughput
+----------
+
+Cycles per PU for each program, from the sign-off bench's ``+test=workload``
+run: a sustained stream of 256 PUs of 8x8 partitions with records always
+offered and results always accepted. The requirement (at most 40 cycles per
+PU) is set for 8-candidate lists, which the HEVC merge figure measures.
+
+Deviations from the standards
+-----------------------------
+
+These are limits of the programs and operations, listed in ``plan.rst``:
+
+* HEVC's combined bi-predictive merge candidates are not built.
+* Inside a CTU, availability follows z-order, so the A1 of the second PU of a
+  vertical split reads as unavailable (HEVC AMVP would use it).
+* AVC's 16x8 and 8x16 directional predictions are not built, only the median.
+* AV1: outer rows are kept only for the superblock row above, outer columns
+  not at all, the temporal motion projection is not built, and every spatial
+  candidate starts with weight 2.
+
+The ECO
+-------
+
+After sign-off the block gained a range check on collocated MVs: a collocated
+unit with a used MV component outside -16384 to 16384 reads as unavailable
+(``interface.rst``, Collocated range check). It changes no port, pin, outline,
+clock tree or cycle count. HEVC merge and AMVP fall back to the centre unit
+when the bottom-right one fails, and AVC temporal direct gives zero MVs, as for
+an intra collocated block. A conforming AVC stream never fails the check.
 
 Hand-off views
 --------------
 
-The hand-off is the GDS, the scan-inserted netlist, the constraints by mode
-(``constraints/mvp_func.sdc``, ``constraints/mvp_shift.sdc``), this pin order,
-and the run records of ``runs/``. LEF, Liberty and SPEF views are to be written
-by the make flow from the final layout; until the design is routed and signed
-off they do not exist.
+``make handoff`` writes them into ``build/handoff`` from the ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mvp_top.gds``
+     - layout, SRAMs as empty cells
+   * - ``mvp_top.v``
+     - scan-inserted netlist of the routed layout
+   * - ``mvp_top.lef``
+     - abstract
+   * - ``mvp_top_slow.lib``, ``mvp_top_fast.lib``
+     - timing models at SS and FF, each written in a session of its own
+   * - ``mvp_top_slow.spef``, ``mvp_top_fast.spef``
+     - extracted parasitics
+   * - ``mvp_top_func.sdc``, ``mvp_top_shift.sdc``
+     - stand-alone constraints by mode, budgets against the clock pins
+   * - ``clock_latency_slow.txt``, ``clock_latency_fast.txt``
+     - the insertion delays that the SDCs assume
+   * - ``mvp_top_pins.txt``
+     - pin order: name, direction, edge, layer and position
+   * - ``mvp_top_scan_chains.txt``
+     - chains, lengths and their scan ports
+
+The run records of the frozen design and the ECO are in ``runs/``.
+
+Open items
+----------
+
+The SRAM figures are estimates on typical-only abstract views. Anything else
+that is open is listed in ``signoff/pending`` and in the README.

@@ -53,6 +53,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
+    parser.add_argument("--highlight", help="name prefix of cells drawn larger, in white, over the rest")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -83,6 +84,7 @@ def main():
     section = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
     pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
     macros = []
+    highlighted = []
     for match in pattern.finditer(section):
         name, master, x, y, orient = match.groups()
         x = int(x) / units
@@ -97,7 +99,13 @@ def main():
         color = UNIT_COLORS.get(unit, OTHER)
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        if args.highlight and name.startswith(args.highlight):
+            highlighted.append((x, y))
+            continue
         box(x, y, x + 0.25, y + 0.27, color)
+
+    for x, y in highlighted:
+        box(x - 0.3, y - 0.3, x + 0.6, y + 0.6, PIN)
 
     for x, y, w, h in macros:
         box(x, y, x + w, y + h, MACRO)
