@@ -37,32 +37,34 @@ Clocks
 ``clk`` is the core clock at 850 MHz (1176 ps). Its pin sits at the south-west
 corner, and the block's own tree starts there, so the SoC tree must end at the
 pin and balance the block's insertion delay against the registers that talk to
-its ports. The routed tree, measured by ``make clock-checks`` on the ECO
-layout with extracted parasitics (the mean arrival at the registers, which the
-port budgets assume):
+its ports. The port budgets assume the mean clock arrival at the block's
+registers (``clock_latency_slow.txt`` and ``clock_latency_fast.txt`` of the
+hand-off); the latest arrival is the insertion delay that ``make clock-checks``
+measures. Both are from the ECO layout of commit a181d93 with extracted
+parasitics (runs r07 and r08); the frozen layout (run r06) measures the same
+to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Insertion at SS (ps)
-     - Insertion at FF (ps)
+     - Mean arrival, SS / FF (ps)
+     - Insertion, SS / FF (ps)
      - Skew at SS (ps)
      - Limit
    * - ``clk``
-     - 296.8
-     - 206.0
+     - 274.5 / 189.2
+     - 296.8 / 206.0
      - 40.6
      - 350 ps insertion, 80 ps skew
    * - ``clk_lite``
-     - 274.5
-     - 191.6
+     - 269.7 / 188.4
+     - 274.5 / 191.6
      - 11.1
      - 420 ps insertion, 80 ps skew
 
 The registers behind the ports lie within 16.7 ps (SS) and 17.5 ps (FF) of the
-mean arrival. These figures are from the ECO layout of commit e2a4854; the
-frozen layout (run r06) measures the same to 0.1 ps.
+mean arrival.
 
 The block divides ``clk`` by two for its AXI4-Lite port. ``clk_lite`` is ``clk``
 through a clock gate whose enable toggles every cycle, so it is synchronous to

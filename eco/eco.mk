@@ -102,6 +102,7 @@ eco-bench-frozen:
 HANDOFF_DIR ?= build/handoff
 handoff: eco-gds
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/mvp_func.sdc $(HANDOFF_DIR)/mvp_shift.sdc
 	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
 	    -- $(ECO_FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
 	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
@@ -113,6 +114,7 @@ handoff: eco-gds
 	    python3 scripts/handoff_sdc.py --sdc constraints/mvp_$$mode.sdc --late $(HANDOFF_DIR)/clock_latency_slow.txt \
 	        --early $(HANDOFF_DIR)/clock_latency_fast.txt --output $(HANDOFF_DIR)/mvp_top_$$mode.sdc || exit 1; \
 	done
-	{ echo "# scan_en high shifts every chain, at most 200 MHz; each chain is inverting (SDFH has only QN)"; \
+	{ echo "# scan_en = 1 shifts every chain, at 200 MHz at most. Every scan flop has only an inverted"; \
+	  echo "# output, so a bit inverts at each stage of a chain."; \
 	  grep '^chain' $(FLOW_DIR)/scan_chains.txt; } > $(HANDOFF_DIR)/mvp_top_scan_chains.txt
 	@ls -l $(HANDOFF_DIR)

@@ -68,3 +68,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,607
+   * - ``r06_frozen_closure``
+     - 8dbe52b RTL, flow and recorded sign-off at e2a4854
+     - GDS and recorded whole sign-off
+     - 103,777
+     - +23.0
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 16,327

@@ -398,7 +398,7 @@ def check_scan(report, design, classes):
             master = components.get(inst, ("", None))[0]
             if master.startswith("SDFH") and pin == "SI":
                 found.append((inst, pin))
-            elif re.match(r"^(BUF|HB|INV)", master) and pin == "A":
+            elif re.match(r"^(BUF|HB|INV|CKINV)", master) and pin == "A":
                 out = pin_net.get((inst, "Y"))
                 if out and out not in seen:
                     seen.add(out)
@@ -419,7 +419,7 @@ def check_scan(report, design, classes):
                 master = components.get(inst, ("", None))[0]
                 if master.startswith("SDFH") and pin == "D":
                     firsts.add(inst)
-                elif re.match(r"^(BUF|HB|INV)", master):
+                elif re.match(r"^(BUF|HB|INV|CKINV)", master):
                     frontier.append(pin_net.get((inst, "Y")))
 
     chains, problems, visited = [], [], set()
