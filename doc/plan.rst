@@ -480,7 +480,8 @@ again in tree order: the flops of one clock gate, or of one ungated leaf, stay
 together, each next flop the nearest one. Stitched by location, a chain
 changed clock gate every few flops, and a link between two gates shares so
 little of the tree that the 5% derates on the rest took its hold margin, so
-8,160 scan-in pins needed hold cells (run r05). In tree order 46 do. Clock gates are ICGx1 with SE on ``scan_en``, which
+8,160 hold cells stood in front of scan-in pins (run r05). In tree order 81
+do, and the block's hold cells fell from 9,235 to 2,171 (run r06). Clock gates are ICGx1 with SE on ``scan_en``, which
 has a buffer tree. In ``func`` mode ``scan_en`` is 0 by case analysis. A project
 simulation shifts a pattern through every chain.
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something, in order. Figures are from the run's own
-reports; setup is at SS with ideal clocks before the clock tree. A record of
+reports; setup is at SS, from the flow's own timing at the last stage reached
+(with ideal clocks before the clock tree). A record of
 each run stands beside this table.
 
 .. list-table::
@@ -78,3 +79,23 @@ each run stands beside this table.
      - 0
      - 0
      - 16,327
+   * - ``r07_eco``
+     - ECO of a181d93 on the r06 layout
+     - ECO stage, own checks, frozen check
+     - 103,959
+     - +19.4 (changed paths)
+     - 0
+     - +37.1 (FF, changed paths)
+     - 0
+     - 0
+     - 16,349
+   * - ``r08_release``
+     - a181d93, ``make signoff`` from a clean checkout
+     - both designs to GDS, both recorded sign-off runs
+     - 103,777 and 103,959
+     - +28.5 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 16,327 and 16,349

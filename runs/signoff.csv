@@ -22,3 +22,26 @@ mvp,setup_slack_ns,0.028508
 mvp,synth_cells,84812
 mvp,timed_endpoints,83242
 mvp,wire_length_um,1.34748e+06
+mvp_eco,bench_cycles_per_pu,29.93
+mvp_eco,bench_cycles_per_pu_av1,63.73
+mvp_eco,bench_cycles_per_pu_avc_spatial,56.82
+mvp_eco,bench_cycles_per_pu_avc_temporal,59.11
+mvp_eco,bench_cycles_per_pu_hevc_amvp,54.48
+mvp_eco,bench_cycles_per_pu_hevc_merge,28.59
+mvp_eco,bench_lanes,8
+mvp_eco,bench_mixed_cycles_per_pu,41.58
+mvp_eco,cell_area_um2,16349.4
+mvp_eco,core_area_um2,46770.7
+mvp_eco,cycles_per_pu_at_8_lanes,29.93
+mvp_eco,die_area_um2,47728.9
+mvp_eco,excepted_endpoints,18
+mvp_eco,exceptions,8
+mvp_eco,hold_slack_ns,0.008942
+mvp_eco,max_delays_ns,2.4704
+mvp_eco,multicycles,3
+mvp_eco,period_ns,1.176
+mvp_eco,power_mw,88.6859
+mvp_eco,setup_slack_ns,0.028509
+mvp_eco,synth_cells,84184
+mvp_eco,timed_endpoints,83242
+mvp_eco,wire_length_um,1.34897e+06
