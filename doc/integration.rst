@@ -197,7 +197,9 @@ pad a bump (``signoff/mvp.power.toml``). Signals use M1 to M7 only. The static
 IR-drop budget of 3% per rail is the block's whole share. The sign-off runs
 take the requirements' macro powers (3.0 mW for each 256x128 and 256x64 macro,
 1.8 mW for each 256x32 and 128x64 macro, each read every cycle) and the
-workload's activity.
+workload's activity. Run r08 gives 88.7 mW on the workload at TT (81.7 mW of
+it in the macros, an estimate) and a static drop of 1.77% on VDD and 1.69% on
+VSS, both worst at the scratch register file.
 
 Macros
 ------
@@ -217,7 +219,29 @@ Throughput
 Cycles per PU for each program, from the sign-off bench's ``+test=workload``
 run: a sustained stream of 256 PUs of 8x8 partitions with records always
 offered and results always accepted. The requirement (at most 40 cycles per
-PU) is set for 8-candidate lists, which the HEVC merge figure measures.
+PU) is set for 8-candidate lists, which the HEVC merge figure measures. The
+figures of the sign-off bench of run r08 (commit a181d93), the same for the
+frozen design and the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Cycles per PU
+   * - HEVC merge
+     - 28.59
+   * - HEVC AMVP
+     - 54.48
+   * - AVC spatial (median)
+     - 56.82
+   * - AVC temporal direct
+     - 59.11
+   * - AV1
+     - 63.73
+
+The workload's own row of 8x8 merge PUs gives 29.93 cycles per PU, and 41.58
+with half of the PUs AMVP. The AVC figures include one write-back of
+compressed MVs per macroblock.
 
 Deviations from the standards
 -----------------------------

@@ -515,8 +515,9 @@ clears bit 78 (``avail``) of the half's read data, so both the hold register
 Each half checks four 16-bit components. A component ``v`` is outside the
 range exactly when ``v[15] != v[14]`` and ``v[15] | (v[13:0] != 0)``, so the
 check is a 15-input OR, an XOR and an AND for each component, then a gate for
-each list with its ``use`` bit, about 50 cells for each half. The next state
-changes for these registers only:
+each list with its ``use`` bit: 25 gates for each half in the layout, and a
+buffer beside each tapped capture register that takes over its far loads (run
+r07). The next state changes for these registers only:
 
 * the collocated hold register's bit 78 (``u_col`` ``rd_hold_data[78]``),
 * every bit of the gather's lane registers, since a lane with a collocated

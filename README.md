@@ -77,9 +77,9 @@ Open, and listed as weaknesses rather than misses:
 - One control mutant of the ECO's sign-off run survives; it is equivalent
   under the AXI4-Lite rule that `WDATA` holds while `WVALID` is high and
   `WREADY` low (r08), so no test was added.
-- The full bench in the four-state simulator now runs in CI and in
-  `make signoff`; gate-level runs stay in the two-state simulator of the
-  sign-off command.
+- Gate-level simulation runs only in the sign-off command's two-state
+  simulator; the four-state simulator runs the bench on the RTL (in CI and in
+  `make signoff`).
 
 ## RTL freeze and the ECO
 
