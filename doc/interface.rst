@@ -748,7 +748,15 @@ A ``GATHER`` names up to four positions. ``(x, y)`` is the PU's top-left unit,
      - ``OUTER5``
      - (x, y-5)
      - scratch 80 + (x div 2), only for y = 0
-   * - 28 to 30
+   * - 28
+     - ``A1P``
+     - (x-1, y+h-1), or (x-1, y) for the second PU of a vertical split
+     - left column (metal ECO build; reserved before it)
+   * - 29
+     - ``B1M``
+     - (x+w-1, y-1), none for the second PU of a horizontal split
+     - above row (metal ECO build; reserved before it)
+   * - 30
      - reserved
      - 
      - lane unavailable
@@ -785,6 +793,75 @@ multiple of 4 in different banks.
 A spatial lane gets ``td0`` = 2 (the AV1 weight) and ``td1`` = 0, and
 ``col`` = 0. A collocated lane gets ``col`` = 1 and the stored ``td0`` and
 ``td1``.
+
+Same-CU partner rules
+~~~~~~~~~~~~~~~~~~~~~
+
+The metal ECO build (patches in ``eco/metal/``, built by ``make metal``) adds
+position codes 28 (``A1P``) and 29 (``B1M``). In the frozen and range-check
+builds they are reserved and read as unavailable. Both codes carry a rule of
+HEVC (ITU-T H.265) that z-order availability gets wrong inside one coding
+block, and both are decided from the PU's own fields, since a CU is aligned to
+its size:
+
+* The PU is the *second PU of a vertical split* (Nx2N, nLx2N or nRx2N,
+  ``partIdx`` = 1) exactly when ``x AND h_m1`` is not zero. Its height is the
+  CU's, so ``h_m1`` masks the offset of ``x`` inside the CU, and that offset is
+  zero for every PU that starts at the CU's left edge. NxN's second PU has
+  half the CU's height and starts at half its width, so the AND is zero there.
+* The PU is the *second PU of a horizontal split* (2NxN, 2NxnU or 2NxnD,
+  ``partIdx`` = 1) exactly when ``y AND w_m1`` is not zero, by the same
+  argument with rows and columns exchanged. NxN's third and fourth PUs have half
+  the CU's width and start at half its height, so the AND is zero there.
+
+``A1P``: H.265 clause 6.4.2 (prediction block availability) makes a neighbour
+inside the same coding block available, with one exception (NxN, ``partIdx`` =
+1, the unit below the PU, which is ``A0`` and not ``A1``). For the second PU of
+a vertical split, ``A1`` lies in the first PU, which is decoded, but its z-order
+index is above the PU's, so code 2 reads it as unavailable. ``A1P`` reads the
+left-column unit of row ``y`` instead, that is the position (x-1, y), which
+belongs to the same first PU (it spans the CU's height), holds the same stored
+unit, and is available by z-order. An intra first PU stored an unavailable
+unit, so the lane stays unavailable. For every other PU ``A1P`` is ``A1``.
+
+``B1M``: H.265 clause 8.5.3.2.3 (spatial merging candidates) sets
+``availableB1`` to FALSE for the second PU of a 2NxN, 2NxnU or 2NxnD split, and
+``availableA1`` to FALSE for the second PU of an Nx2N, nLx2N or nRx2N split.
+Code 5 reads that ``B1`` as available (its z-order index is below the PU's),
+so ``B1M`` makes the lane unavailable for the second PU of a horizontal split
+and is ``B1`` for every other PU. The merge exclusion of ``A1`` needs no code
+of its own: code 2 already reads that ``A1`` as unavailable.
+
+Which program uses which code:
+
+* HEVC merge gathers ``A1``, ``B1M``, ``B0`` and ``A0``; HEVC AMVP gathers
+  ``A0`` and ``A1P`` for its A group and ``B0``, ``B1`` and ``CORNER`` for its
+  B group.
+* AV1 gathers ``B``, ``A`` and ``A1P``. The later blocks of PARTITION_VERT and
+  PARTITION_VERT_4 are exactly the blocks with ``x AND h_m1`` not zero, and the
+  block to their left spans their height, so (x-1, y) is the unit that
+  (x-1, y+h-1) would give. The right half of PARTITION_VERT_A also has ``x AND
+  h_m1`` not zero, but it has two squares to its left: ``A1P`` reads the upper
+  one, which ``A`` reads too, and the lower one is missed (a listed
+  deviation).
+* AVC reads only ``A``, ``B``, ``C`` (``B0``) and ``D`` (``CORNER``), which
+  z-order gives correctly, and is unchanged.
+
+In the hardware both codes are resolved as the gather's issue registers take
+the word: ``A1P`` becomes code 3 (``A``) for the second PU of a vertical split
+and code 2 (``A1``) otherwise, and ``B1M`` becomes code 0 (none) for the second
+PU of a horizontal split and code 5 (``B1``) otherwise. The lane then behaves in
+every respect as the resolved code: its read, its availability, and its share
+of the bank arbitration. ``GATHER`` keeps its latency of 4 cycles and its busy
+time of 2.
+
+Example: a 16x16 CU at local units (0, 0) split Nx2N. Its second PU has x = 2,
+y = 0, w_m1 = 1, h_m1 = 3, so ``x AND h_m1`` = 2. For AMVP, ``A1P`` reads
+(1, 0), a unit of the first PU, and the A group takes the first PU's MV; code 2
+would read (1, 3), whose z-order index 11 is above the PU's 4. The same CU split
+2NxN has its second PU at x = 0, y = 2, w_m1 = 3, h_m1 = 1, so ``y AND w_m1`` =
+2, and merge's ``B1M`` lane is unavailable, where code 5 would read (3, 1),
+index 7 below the PU's 8, as available.
 
 Collocated range check
 ~~~~~~~~~~~~~~~~~~~~~~
