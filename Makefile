@@ -16,21 +16,27 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/reports.mk
 include eco/eco.mk
+include eco/metal/metal.mk
 
 # microcode image
 ucode:
 	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
 
-# Sign-off of the frozen layout and of the ECO, each followed by the project's own checks
-# on it. SIGNOFF_ARGS passes options to the sign-off command (--record for a recorded run).
+# Sign-off of the frozen layout, the ECO, the spare base and the metal ECO, each followed by
+# the project's own checks on it. SIGNOFF_ARGS passes options to the sign-off command (--record
+# for a recorded run).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-signoff: gds final-netlist eco eco-netlist
+signoff: gds final-netlist eco eco-netlist spare spare-netlist metal metal-netlist
 	status=0; \
 	$(SIGNOFF) run signoff/mvp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) frozen-checks || status=1; \
 	$(SIGNOFF) run signoff/mvp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(SIGNOFF) run signoff/mvp_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) spare-checks || status=1; \
+	$(SIGNOFF) run signoff/mvp_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 frozen-checks: gds final-netlist

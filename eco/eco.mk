@@ -29,7 +29,7 @@ eco-src:
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 
-.PHONY: eco-synth eco-layout eco-gds eco eco-netlist eco-equivalence eco-checks eco-bench-frozen handoff
+.PHONY: eco-synth eco-layout eco-gds eco eco-netlist eco-equivalence eco-checks eco-bench-frozen
 
 eco-synth: eco-src
 	$(STAGE) $(ECO_SYNTH_DIR)/synth.stamp $(ECO_SYNTH_DIR)/synth.log "$(ECO_SYNTH_DIR)/mvp_top.v" \
@@ -96,25 +96,3 @@ eco-bench-frozen:
 	fi
 	@grep -E '^bench-4state' $(ECO_FROZEN_DIR)/result.txt
 	@echo "eco-bench-frozen: the range cases fail on the frozen RTL, as expected"
-
-# Hand-off views of the ECO layout: GDS, netlist, LEF, SPEF and Liberty at SS and FF, an SDC
-# for each mode that stands alone, the pin order and the scan chains
-HANDOFF_DIR ?= build/handoff
-handoff: eco-gds
-	mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/mvp_func.sdc $(HANDOFF_DIR)/mvp_shift.sdc
-	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
-	    -- $(ECO_FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
-	$(STAGE) $(HANDOFF_DIR)/fast.stamp $(HANDOFF_DIR)/fast.log "$(HANDOFF_DIR)/mvp_top_fast.lib" \
-	    -- $(ECO_FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
-	cp $(ECO_FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/mvp_top.gds
-	for mode in func shift; do \
-	    python3 scripts/handoff_sdc.py --sdc constraints/mvp_$$mode.sdc --late $(HANDOFF_DIR)/clock_latency_slow.txt \
-	        --early $(HANDOFF_DIR)/clock_latency_fast.txt --output $(HANDOFF_DIR)/mvp_top_$$mode.sdc || exit 1; \
-	done
-	{ echo "# scan_en = 1 shifts every chain, at 200 MHz at most. Every scan flop has only an inverted"; \
-	  echo "# output, so a bit inverts at each stage of a chain."; \
-	  grep '^chain' $(FLOW_DIR)/scan_chains.txt; } > $(HANDOFF_DIR)/mvp_top_scan_chains.txt
-	@ls -l $(HANDOFF_DIR)

@@ -39,7 +39,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after global placement"
+reason = "the scan chains are stitched by location after global placement and again in clock-tree order after the clock tree is built"
 
 [[crossing]]
 scheme = "synchroniser"
