@@ -24,6 +24,7 @@ OTHER = (90, 90, 90)
 MACRO = (250, 250, 210)
 BACKGROUND = (16, 16, 24)
 PIN = (255, 255, 255)
+MARK = (60, 255, 60)
 
 MACRO_SIZES = {
     "fakeram_256x128": (16.72, 84.0),
@@ -54,7 +55,9 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--highlight", help="name prefix of cells drawn larger, in white, over the rest")
+    parser.add_argument("--mark", help="file of cell names drawn larger still, in green, over the highlight")
     args = parser.parse_args()
+    marked_names = set(open(args.mark).read().split()) if args.mark else set()
 
     text = open(args.def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -85,6 +88,7 @@ def main():
     pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
     macros = []
     highlighted = []
+    marked = []
     for match in pattern.finditer(section):
         name, master, x, y, orient = match.groups()
         x = int(x) / units
@@ -99,6 +103,9 @@ def main():
         color = UNIT_COLORS.get(unit, OTHER)
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        if name in marked_names:
+            marked.append((x, y))
+            continue
         if args.highlight and name.startswith(args.highlight):
             highlighted.append((x, y))
             continue
@@ -106,6 +113,10 @@ def main():
 
     for x, y in highlighted:
         box(x - 0.3, y - 0.3, x + 0.6, y + 0.6, PIN)
+    for x, y in marked:
+        box(x - 0.6, y - 0.6, x + 0.9, y + 0.9, MARK)
+    if marked_names and len(marked) != len(marked_names):
+        raise SystemExit(f"{len(marked_names) - len(marked)} marked cells are not in {args.def_file}")
 
     for x, y, w, h in macros:
         box(x, y, x + w, y + h, MACRO)

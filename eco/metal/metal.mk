@@ -9,7 +9,8 @@ METAL_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.p
 GATHER_GROUPS := eco/metal/gather_groups.tcl
 
 .PHONY: metal-src metal-synth gather-slack spare-layout spare-gds spare-netlist spare-equivalence spare-checks \
-    metal-layout metal-gds metal-netlist metal-equivalence metal-checks metal-bench-eco spare metal handoff
+    metal-layout metal-gds metal-netlist metal-equivalence metal-checks metal-bench-eco spare metal handoff \
+    gather-slack-bad
 
 # Sources: the range check's patches, then the partner rules'
 metal-src:
@@ -21,11 +22,11 @@ metal-synth: metal-src
 	    -- $(SYNTHESIZE) $(METAL_SRC)/rtl/files.f constraints/mvp_func.sdc $(METAL_DIR)/synth
 
 # Slack of the gather's first stage at SS and FF on a routed layout
-# $(1) is the layout's folder and $(2) the report folder.
+# $(1) is the layout's folder, $(2) the report folder and $(3) the groups.
 define gather_slack
 mkdir -p $(2); \
 for corner in slow fast; do \
-    FLOW_DIR=$(1) STAGE_CORNER=$$corner STAGE_MODE=func STAGE_GROUPS=$(GATHER_GROUPS) \
+    FLOW_DIR=$(1) STAGE_CORNER=$$corner STAGE_MODE=func STAGE_GROUPS=$(3) \
         STAGE_REPORT=$(2)/gather_slack_$$corner.txt \
         timeout 1800 $(LAYOUT) scripts/stage_slack.tcl > $(2)/gather_slack_$$corner.log 2>&1 \
         || { tail -n 5 $(2)/gather_slack_$$corner.log; echo "gather-slack FAIL: $$corner corner on $(1)"; exit 1; }; \
@@ -35,7 +36,14 @@ endef
 
 # Before the pool is placed: the ECO layout that it starts from
 gather-slack: eco-layout
-	@$(call gather_slack,$(ECO_FLOW_DIR),$(SPARE_DIR)/reports)
+	@$(call gather_slack,$(ECO_FLOW_DIR),$(SPARE_DIR)/reports,$(GATHER_GROUPS))
+
+# The report fails on a group that names no register
+gather-slack-bad: eco-layout
+	@if ( $(call gather_slack,$(ECO_FLOW_DIR),$(SPARE_DIR)/reports/bad,tests/cases/gather_groups_bad.tcl) ) > /dev/null 2>&1; then \
+	    echo "gather-slack-bad: the report passed with a group that names no register"; exit 1; \
+	fi
+	@echo "gather-slack-bad: the report fails on a group that names no register, as expected"
 
 # Spare base
 spare-layout: eco-layout
@@ -136,7 +144,7 @@ metal-checks: metal metal-netlist
 	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(METAL_CHECKS_DIR) SCAN_NETLIST=$(METAL_FLOW_DIR)/6_final.v \
 	    SLVT_NETLIST=$(METAL_FLOW_DIR)/6_final.v RESET_RTL=$(METAL_SRC)/rtl DESIGN=$(METAL_DIR)/design.json || status=1; \
 	$(MAKE) metal-bench-eco || status=1; \
-	$(call gather_slack,$(METAL_FLOW_DIR),$(METAL_DIR)/reports) || status=1; \
+	( $(call gather_slack,$(METAL_FLOW_DIR),$(METAL_DIR)/reports,$(GATHER_GROUPS)) ) || status=1; \
 	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(METAL_FLOW_DIR) REPORTS_DIR=$(METAL_DIR)/reports \
 	    CHECKS_DIR=$(METAL_CHECKS_DIR) || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(METAL_FLOW_DIR)/6_final.odb CHECKS_DIR=$(METAL_CHECKS_DIR) || status=1; \
