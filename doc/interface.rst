@@ -757,9 +757,9 @@ A ``GATHER`` names up to four positions. ``(x, y)`` is the PU's top-left unit,
      - (x+w-1, y-1), none for the second PU of a horizontal split
      - above row (metal ECO build; reserved before it)
    * - 30
-     - reserved
-     - 
-     - lane unavailable
+     - ``B1P``
+     - (x+w-1, y-1), or (x, y-1) for the second PU of a horizontal split
+     - above row (metal ECO build; reserved before it)
    * - 31
      - ``ZERO``
      - 
@@ -798,11 +798,11 @@ Same-CU partner rules
 ~~~~~~~~~~~~~~~~~~~~~
 
 The metal ECO build (patches in ``eco/metal/``, built by ``make metal``) adds
-position codes 28 (``A1P``) and 29 (``B1M``). In the frozen and range-check
-builds they are reserved and read as unavailable. Both codes carry a rule of
-HEVC (ITU-T H.265) that z-order availability gets wrong inside one coding
-block, and both are decided from the PU's own fields, since a CU is aligned to
-its size:
+position codes 28 (``A1P``), 29 (``B1M``) and 30 (``B1P``). In the frozen and
+range-check builds they are reserved and read as unavailable. Each code carries
+a rule of HEVC (ITU-T H.265) that z-order availability gets wrong inside one
+coding block, and each is decided from the PU's own fields, since a CU is
+aligned to its size:
 
 * The PU is the *second PU of a vertical split* (Nx2N, nLx2N or nRx2N,
   ``partIdx`` = 1) exactly when ``x AND h_m1`` is not zero. Its height is the
@@ -824,18 +824,26 @@ belongs to the same first PU (it spans the CU's height), holds the same stored
 unit, and is available by z-order. An intra first PU stored an unavailable
 unit, so the lane stays unavailable. For every other PU ``A1P`` is ``A1``.
 
+``B1P``: by the same clause 6.4.2, the ``B1`` of the second PU of a horizontal
+split lies in the first PU and is available. Code 5 reads it so for 2NxN, but
+for 2NxnU and 2NxnD ``B1`` falls in a quarter of the CU that comes later in
+z-order than the PU's first unit, so code 5 reads it as unavailable. ``B1P``
+reads the above-row unit of column ``x`` instead, the position (x, y-1), which
+belongs to the same first PU (it spans the CU's width) and is available by
+z-order. For every other PU ``B1P`` is ``B1``.
+
 ``B1M``: H.265 clause 8.5.3.2.3 (spatial merging candidates) sets
 ``availableB1`` to FALSE for the second PU of a 2NxN, 2NxnU or 2NxnD split, and
 ``availableA1`` to FALSE for the second PU of an Nx2N, nLx2N or nRx2N split.
-Code 5 reads that ``B1`` as available (its z-order index is below the PU's),
-so ``B1M`` makes the lane unavailable for the second PU of a horizontal split
-and is ``B1`` for every other PU. The merge exclusion of ``A1`` needs no code
-of its own: code 2 already reads that ``A1`` as unavailable.
+Code 5 reads that ``B1`` as available for 2NxN (its z-order index is below the
+PU's), so ``B1M`` makes the lane unavailable for the second PU of a horizontal
+split and is ``B1`` for every other PU. The merge exclusion of ``A1`` needs no
+code of its own: code 2 already reads that ``A1`` as unavailable.
 
 Which program uses which code:
 
 * HEVC merge gathers ``A1``, ``B1M``, ``B0`` and ``A0``; HEVC AMVP gathers
-  ``A0`` and ``A1P`` for its A group and ``B0``, ``B1`` and ``CORNER`` for its
+  ``A0`` and ``A1P`` for its A group and ``B0``, ``B1P`` and ``CORNER`` for its
   B group.
 * AV1 gathers ``B``, ``A`` and ``A1P``. The later blocks of PARTITION_VERT and
   PARTITION_VERT_4 are exactly the blocks with ``x AND h_m1`` not zero, and the
@@ -843,17 +851,21 @@ Which program uses which code:
   (x-1, y+h-1) would give. The right half of PARTITION_VERT_A also has ``x AND
   h_m1`` not zero, but it has two squares to its left: ``A1P`` reads the upper
   one, which ``A`` reads too, and the lower one is missed (a listed
-  deviation).
+  deviation). AV1 keeps ``B1``: ``B1P`` would give the later blocks of
+  PARTITION_HORZ_4 their block above, but would read the wrong square for the
+  lower half of PARTITION_HORZ_A, which code 5 reads correctly. Blocks 1 and 3
+  of PARTITION_HORZ_4 therefore miss ``B1`` (a listed deviation).
 * AVC reads only ``A``, ``B``, ``C`` (``B0``) and ``D`` (``CORNER``), which
   z-order gives correctly, and is unchanged.
 
-In the hardware both codes are resolved as the gather's issue registers take
+In the hardware the codes are resolved as the gather's issue registers take
 the word: ``A1P`` becomes code 3 (``A``) for the second PU of a vertical split
-and code 2 (``A1``) otherwise, and ``B1M`` becomes code 0 (none) for the second
-PU of a horizontal split and code 5 (``B1``) otherwise. The lane then behaves in
-every respect as the resolved code: its read, its availability, and its share
-of the bank arbitration. ``GATHER`` keeps its latency of 4 cycles and its busy
-time of 2.
+and code 2 (``A1``) otherwise, ``B1M`` becomes code 0 (none) for the second PU
+of a horizontal split and code 5 (``B1``) otherwise, and ``B1P`` becomes code 6
+(``B``) for the second PU of a horizontal split and code 5 otherwise. The lane
+then behaves in every respect as the resolved code: its read, its
+availability, and its share of the bank arbitration. ``GATHER`` keeps its
+latency of 4 cycles and its busy time of 2.
 
 Example: a 16x16 CU at local units (0, 0) split Nx2N. Its second PU has x = 2,
 y = 0, w_m1 = 1, h_m1 = 3, so ``x AND h_m1`` = 2. For AMVP, ``A1P`` reads
@@ -861,7 +873,9 @@ y = 0, w_m1 = 1, h_m1 = 3, so ``x AND h_m1`` = 2. For AMVP, ``A1P`` reads
 would read (1, 3), whose z-order index 11 is above the PU's 4. The same CU split
 2NxN has its second PU at x = 0, y = 2, w_m1 = 3, h_m1 = 1, so ``y AND w_m1`` =
 2, and merge's ``B1M`` lane is unavailable, where code 5 would read (3, 1),
-index 7 below the PU's 8, as available.
+index 7 below the PU's 8, as available. Split 2NxnU, its second PU has y = 1,
+h_m1 = 2 and ``y AND w_m1`` = 1, and AMVP's ``B1P`` reads (0, 0) of the first
+PU, where code 5 would read (3, 0), index 5 above the PU's 2.
 
 Collocated range check
 ~~~~~~~~~~~~~~~~~~~~~~
