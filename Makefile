@@ -27,16 +27,13 @@ ucode:
 # for a recorded run).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
+SIGNOFF_ORDER := mvp:frozen-checks mvp_eco:eco-checks mvp_spare:spare-checks mvp_metal:metal-checks
 signoff: gds final-netlist eco eco-netlist spare spare-netlist metal metal-netlist
 	status=0; \
-	$(SIGNOFF) run signoff/mvp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) frozen-checks || status=1; \
-	$(SIGNOFF) run signoff/mvp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(SIGNOFF) run signoff/mvp_spare.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) spare-checks || status=1; \
-	$(SIGNOFF) run signoff/mvp_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) metal-checks || status=1; \
+	for entry in $(SIGNOFF_ORDER); do \
+	    $(SIGNOFF) run signoff/$${entry%%:*}.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) $${entry#*:} || status=1; \
+	done; \
 	exit $$status
 
 frozen-checks: gds final-netlist

@@ -12,14 +12,14 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # Cluster content
 # Every cluster holds the same gates. RVT has one of each kind, a hold buffer included, and a
-# second inverter and NOR2; SLVT repeats the kinds that a fix on a short path would use. AO22
-# serves as a multiplexer where the select comes in both polarities. A metal-only change cannot swap a
+# second inverter, NOR2 and AO22; SLVT repeats the kinds that a fix on a short path would use.
+# AO22 serves as a multiplexer where the select comes in both polarities. A metal-only change cannot swap a
 # threshold, so the fast ones must already stand there. No flops: a tied clock pin would be an
 # unclocked register, and a clocked one would add sinks to the kept clock tree.
 set cluster_content {
-    INVx1 R INVx1 R BUFx2 R HB1xp67 R NAND2x1 R NAND3x1 R NOR2x1 R NOR2x1 R AO21x1 R AO22x1 R AOI22x1 R
-    OAI22x1 R OR2x2 R XOR2x1 R
-    INVx1 SL NAND2x1 SL NOR2x1 SL AO21x1 SL AO22x1 SL XOR2x1 SL
+    INVx1 R INVx1 R BUFx2 R HB1xp67 R NAND2x1 R NAND3x1 R NOR2x1 R NOR2x1 R AO21x1 R AO22x1 R AO22x1 R
+    AOI22x1 R OAI22x1 R OR2x2 R XOR2x1 R
+    INVx1 SL NAND2x1 SL NOR2x1 SL AO21x1 SL AO22x1 SL OR2x2 SL XOR2x1 SL
 }
 set site_pitch 29.4
 set tie_fanout 12
@@ -217,6 +217,7 @@ foreach site $sites {
     }
 
     # Ties, each within the fanout limit
+    # A tie's net is named apart from the cell: a netlist reader refuses a cell and a net of one name.
     foreach value {high low} {
         set pins [dict get $inputs $value]
         set master [$db findMaster [expr {$value eq "high" ? "TIEHIx1" : "TIELOx1"}]_ASAP7_75t_R]
@@ -224,7 +225,7 @@ foreach site $sites {
         for {set first 0; set index 1} {$first < [llength $pins]} {incr first $tie_fanout; incr index} {
             set tie [odb::dbInst_create $block $master ${tag}_tie_${value}_$index]
             place_near $tie $site_x $site_y
-            set net [odb::dbNet_create $block ${tag}_tie_${value}_$index]
+            set net [odb::dbNet_create $block ${tag}_${value}_$index]
             [$tie findITerm $pin_name] connect $net
             foreach iterm [lrange $pins $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $net }
             lappend tie_cells $tie
