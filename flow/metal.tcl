@@ -144,11 +144,12 @@ proc source_tap {net polarity} {
 
 # Logic of the fix
 # vertical = |(x & h_m1) and horizontal = |(y & w_m1), each as two AOI22, a NAND2 and a NAND3.
-# Per lane, r marks codes 28 and 29 (c4 c3 c2 and not c1), and each output bit is r ? new : c,
-# three gates deep from the code bits:
-#   o4 = c4 ^ r, o3 = c3 ^ r, o2 = r ? (c0 & ~horizontal) : c2, o1 = (r & ~c0) | c1,
-#   o0 = r ? (c0 ? ~horizontal : vertical) : c0
-# which give 28 -> 2 or 3 and 29 -> 5 or 0, and leave every other code as it is.
+# Per lane, r marks codes 28 to 30 (c4 c3 c2 and not c1 c0), and each output bit is
+# r ? new : c, three gates deep from the code bits:
+#   new4 = new3 = 0, new2 = c1 | (c0 & ~horizontal), new1 = (c1 & horizontal) | (~c1 & ~c0),
+#   new0 = (c1 | c0) ? ~horizontal : vertical
+# which give 28 -> 3 or 2, 29 -> 0 or 5 and 30 -> 6 or 5, and leave every other code as it is.
+# An AO21 whose B input stays on its tie serves as AND2.
 set gates {}
 foreach {name a b} {vertical x h_m1 horizontal y w_m1} {
     lappend gates [list ${name}_low AOI22x1 [list A1 ${a}0 A2 ${b}0 B1 ${a}1 B2 ${b}1]]
@@ -157,42 +158,49 @@ foreach {name a b} {vertical x h_m1 horizontal y w_m1} {
     lappend gates [list $name NAND3x1 [list A ${name}_low B ${name}_mid C ${name}_top]]
 }
 lappend gates [list horizontal_n INVx1 [list A horizontal]]
-lappend gates [list vertical_east BUFx2 [list A vertical]]
-lappend gates [list horizontal_east BUFx2 [list A horizontal]]
 for {set lane 0} {$lane < 4} {incr lane} {
     set c "c${lane}_"
     set l "l${lane}_"
+    set east [expr {[lindex [dict get $signals ${c}0] 1] eq "inverted"}]
     lappend gates [list ${l}high NAND3x1 [list A ${c}4 B ${c}3 C ${c}2]]
-    lappend gates [list ${l}c0n INVx1 [list A ${c}0]]
-    lappend gates [list ${l}r NOR2x1 [list A ${l}high B ${c}1]]
-    lappend gates [list ${l}rn OR2x2 [list A ${l}high B ${c}1]]
-    lappend gates [list ${l}keep NOR2x1 [list A ${l}c0n B horizontal]]
-    lappend gates [list ${l}pick AO22x1 [list A1 ${c}0 A2 horizontal_n B1 ${l}c0n B2 vertical]]
+    lappend gates [list ${l}both AO21x1 [list A1 ${c}1 A2 ${c}0]]
+    lappend gates [list ${l}r NOR2x1 [list A ${l}high B ${l}both]]
+    lappend gates [list ${l}rn OR2x2 [list A ${l}high B ${l}both]]
     lappend gates [list ${l}o4 XOR2x1 [list A ${c}4 B ${l}r]]
     lappend gates [list ${l}o3 XOR2x1 [list A ${c}3 B ${l}r]]
-    lappend gates [list ${l}o2 AO22x1 [list A1 ${l}r A2 ${l}keep B1 ${l}rn B2 ${c}2]]
-    lappend gates [list ${l}o1 AO21x1 [list A1 ${l}r A2 ${l}c0n B ${c}1]]
-    if {[lindex [dict get $signals ${c}0] 1] eq "true"} {
-        lappend gates [list ${l}o0 AO22x1 [list A1 ${l}r A2 ${l}pick B1 ${l}rn B2 ${c}0]]
+    lappend gates [list ${l}new2 AO21x1 [list A1 ${c}0 A2 horizontal_n B ${c}1]]
+    lappend gates [list ${l}none NOR2x1 [list A ${c}1 B ${c}0]]
+    lappend gates [list ${l}new1 AO21x1 [list A1 ${c}1 A2 horizontal B ${l}none]]
+    lappend gates [list ${l}o2 AO22x1 [list A1 ${l}r A2 ${l}new2 B1 ${l}rn B2 ${c}2]]
+    lappend gates [list ${l}o1 AO22x1 [list A1 ${l}r A2 ${l}new1 B1 ${l}rn B2 ${c}1]]
+    if {!$east} {
+        lappend gates [list ${l}some OR2x2 [list A ${c}1 B ${c}0]]
+        lappend gates [list ${l}new0 AO22x1 [list A1 ${l}some A2 horizontal_n B1 ${l}none B2 vertical]]
+        lappend gates [list ${l}o0 AO22x1 [list A1 ${l}r A2 ${l}new0 B1 ${l}rn B2 ${c}0]]
         continue
     }
 
     # Code bit 10 arrives inverted at a mux beside the sequencer, 150 um east of the lane's
-    # other muxes. Its o0 is c0 ^ (r & w), w = c0 ? horizontal : vertical, in an XOR beside
-    # that mux, which gives the inverted output from the inverted input. r comes from a copy
-    # there, fed by the code bits where their buffer chains to the gather start, since they
-    # reach the gather 250 ps later.
-    set gates [lsearch -all -inline -not -index 0 $gates ${l}pick]
+    # other muxes. Its o0 is made there, inverted from the inverted bit, with its own copy of
+    # r fed by the code bits where their buffer chains to the gather start, since they reach
+    # the gather 250 ps later.
     set s "s${lane}_"
-    lappend gates [list ${l}high_east NAND3x1 [list A ${s}4 B ${s}3 C ${s}2]]
-    lappend gates [list ${l}rn_east OR2x2 [list A ${l}high_east B ${s}1]]
-    lappend gates [list ${l}pick_n AOI22x1 [list A1 ${c}0 A2 horizontal_east B1 ${l}c0n B2 vertical_east]]
-    lappend gates [list ${l}flip0 NOR2x1 [list A ${l}rn_east B ${l}pick_n]]
-    lappend gates [list ${l}o0 XOR2x1 [list A ${c}0_inverted B ${l}flip0]]
     for {set bit 1} {$bit < 5} {incr bit} {
         lassign [dict get $signals ${c}$bit] net polarity
         dict set signals ${s}$bit [source_tap $net $polarity]
     }
+    lappend gates [list vertical_east BUFx2 [list A vertical]]
+    lappend gates [list horizontal_east BUFx2 [list A horizontal]]
+    lappend gates [list vertical_east_n INVx1 [list A vertical_east]]
+    lappend gates [list ${l}high_east NAND3x1 [list A ${s}4 B ${s}3 C ${s}2]]
+    lappend gates [list ${l}both_east NOR2x1 [list A ${s}1_inverted B ${c}0_inverted]]
+    lappend gates [list ${l}r_east NOR2x1 [list A ${l}high_east B ${l}both_east]]
+    lappend gates [list ${l}rn_east OR2x2 [list A ${l}high_east B ${l}both_east]]
+    lappend gates [list ${l}some_east NAND2x1 [list A ${s}1_inverted B ${c}0_inverted]]
+    lappend gates [list ${l}none_east AO21x1 [list A1 ${s}1_inverted A2 ${c}0_inverted]]
+    lappend gates [list ${l}new0_n AO22x1 [list A1 ${l}some_east A2 horizontal_east B1 ${l}none_east \
+        B2 vertical_east_n]]
+    lappend gates [list ${l}o0 AO22x1 [list A1 ${l}r_east A2 ${l}new0_n B1 ${l}rn_east B2 ${c}0_inverted]]
 }
 
 # Polarity
@@ -206,6 +214,7 @@ foreach gate $gates {
     set new_pins {}
     foreach {pin signal} $pins {
         if {[regexp {^(.*)_inverted$} $signal -> raw] && [dict exists $signals $raw]} {
+            if {[lindex [dict get $signals $raw] 1] ne "inverted"} { error "metal: $raw is not inverted" }
             lappend new_pins $pin $raw
             continue
         }
@@ -231,8 +240,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         set register "u_mem/u_gather/issue_code\[[expr {5 * $lane + $bit}]\]\$_DFFE_PP_"
         lassign [dict get $code_data $register] mux pins polarity
         set source l${lane}_o$bit
-        if {$polarity eq "inverted" && !($bit == 0 && [lsearch -index 0 $gates ${source}] >= 0
-                && [lindex [lsearch -inline -index 0 $gates $source] 1] eq "XOR2x1")} {
+        if {$polarity eq "inverted" && $bit != 0} {
             lappend logic [list ${source}_inverted INVx1 [list A $source]]
             set source ${source}_inverted
         }
