@@ -70,10 +70,19 @@ check bench-4state-bad make bench-4state-bad
 check eco-bench make eco-src bench-4state DESIGN=build/eco/design.json CHECKS_DIR=build/eco/checks
 check eco-bench-frozen make eco-bench-frozen
 
-# the ECO's design file and bench in the sign-off command (in the background)
+# the metal ECO's copy with the partner rules: its bench in the four-state simulator, and
+# its new cases failing on the range check's RTL and programs
+check metal-bench make metal-src bench-4state DESIGN=build/metal/design.json CHECKS_DIR=build/metal/checks
+check metal-bench-eco make metal-bench-eco
+
+# the ECO's and the metal ECO's design files and benches in the sign-off command (in the
+# background)
 echo "=== eco-function: signoff run signoff/mvp_eco.toml --only design,bench (in the background)"
 signoff run signoff/mvp_eco.toml --only design,bench --out build/signoff/ci-eco > build/ci/eco-function.log 2>&1 &
 eco_function_job=$!
+echo "=== metal-function: signoff run signoff/mvp_metal.toml --only design,bench (in the background)"
+signoff run signoff/mvp_metal.toml --only design,bench --out build/signoff/ci-metal > build/ci/metal-function.log 2>&1 &
+metal_function_job=$!
 
 # constraints and taps on the placed DEF
 check early make early
@@ -84,6 +93,9 @@ tail -n 5 build/ci/function.log
 wait "$eco_function_job"
 report eco-function $?
 tail -n 5 build/ci/eco-function.log
+wait "$metal_function_job"
+report metal-function $?
+tail -n 5 build/ci/metal-function.log
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
