@@ -311,3 +311,80 @@ eco-bench-frozen``) and passes on the patched one.
      - low
      - The check applies to the stored unit only, not to the scaled result.
      - ``col_range``: ``col_range_hevc_5``
+
+Release 1.1: spare cells and the metal-only ECO
+-----------------------------------------------
+
+The release 1.1 plan (a spare pool in the base layers, then the partner rules
+as a metal-only ECO) was read against the landed design, and its findings are
+S1 to S5. P1 was found while the bench cases were written from the
+specification. Cases named ``partner_*`` are in the ``neighbours`` run (or
+``+test=partner``); each family runs at CU sizes 16 and 32 and for every
+partition mode that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - 16x16 CU at (0, 0) split Nx2N, second PU at x = 2, w = 2, h = 4, merge
+       index 0. With the partner rule on the one A1 code, A1 at (1, 3) becomes
+       merge candidate 0, which H.265 forbids. And B1 of the second PU of 2NxN
+       at (3, 1) reads as available (index 7 below 8) although merge must drop
+       it.
+     - high
+     - Codes of their own: ``A1P`` (partner rule) for AMVP and AV1 only,
+       ``B1M`` (partner dropped) for merge only; merge keeps code 2 for A1.
+     - ``partner_hevc_amvp_a1_of_first_pu_*``,
+       ``partner_hevc_merge_a1_dropped_*``, ``partner_hevc_merge_b1_dropped_*``;
+       ``make metal-bench-eco`` shows them failing on the range-check build
+   * - S2
+     - A 1.1 patch in ``eco/`` enters the 1.0 ECO's copy, whose layout adds
+       only the range check, so equiv, rtl and gatesim of ``mvp_eco.toml``
+       fail.
+     - high
+     - The 1.1 patches live in ``eco/metal/`` and go to their own copy
+       (``make metal-src``) after the range check's.
+     - ``make signoff``: SIGNOFF PASS for all four configurations
+   * - S3
+     - Spare flops with tied clock pins are unclocked registers in both modes,
+       and clocked ones add sinks to the kept tree.
+     - high
+     - No flops in the pool; a fix that needs state is an all-layer ECO.
+     - sign-off ``constrained`` and ``frozen`` of ``mvp_spare.toml``
+   * - S4
+     - The rule as first written costs about 30 gates in five or more clusters
+       30 to 60 um from the availability logic, and a metal-only change cannot
+       resize.
+     - medium
+     - Rules ``x AND h_m1`` and ``y AND w_m1``; the codes resolved as the issue
+       registers take the word, where 318 ps are free, not in the availability
+       stage (104 ps); clusters at half pitch over control logic with AO22 and
+       SLVT copies; slack measured before the pool and after the ECO.
+     - ``make gather-slack``; ``metal_slack.txt`` of the metal stage; sign-off
+       ``slack`` of ``mvp_metal.toml``
+   * - S5
+     - AV1's PARTITION_VERT_A bottom-left square reads B0 in the later right
+       half as available, and needs the opposite answer under
+       PARTITION_SPLIT; AVC was thought affected.
+     - medium
+     - AVC is out of scope (it reads only A, B, C and D). VERT_A stays a listed
+       deviation, and so does the right half's ``A1P``, which reads the upper
+       square.
+     - ``partner_av1_vert_*``, ``partner_av1_vert_a_right_half_*``; deviation
+       lists of ``plan.rst`` and ``integration.rst``
+   * - P1
+     - 16x16 CU split 2NxnU, second PU at y = 1, AMVP. Its B1 at (3, 0) lies in
+       the first PU but in the top-right quarter, index 5 above the PU's 2, so
+       code 5 reads it as unavailable, against H.265 clause 6.4.2.
+     - high
+     - A third code ``B1P``, which reads (x, y-1) of the first PU for the
+       second PU of a horizontal split, gathered by HEVC AMVP. AV1 keeps B1,
+       since ``B1P`` would break PARTITION_HORZ_A (HORZ_4 listed instead).
+     - ``partner_hevc_amvp_b1_kept_*``, ``partner_av1_horz4_later_blocks_*``,
+       ``partner_av1_horz_a_lower_half_*``

@@ -3,8 +3,10 @@ Integration notes
 
 These notes are for the SoC team that places Eglantine-MVP in a decode core.
 Port behaviour, formats and registers are in ``interface.rst``; the plan and
-its budgets are in ``plan.rst``. The block handed over is the ECO layout: the
-frozen design with the range check on collocated MVs (see The ECO below).
+its budgets are in ``plan.rst``. The block handed over is the metal ECO layout
+of release 1.1: the frozen design with the range check on collocated MVs (see
+The ECO below), a pool of spare gates in its base layers, and HEVC's same-CU
+partner rules made on those spares in metal only (see Release 1.1 below).
 
 Pins
 ----
@@ -249,8 +251,16 @@ Deviations from the standards
 These are limits of the programs and operations, listed in ``plan.rst``:
 
 * HEVC's combined bi-predictive merge candidates are not built.
-* Inside a CTU, availability follows z-order, so the A1 of the second PU of a
-  vertical split reads as unavailable (HEVC AMVP would use it).
+* Inside a CTU, availability follows z-order. With the release 1.1 programs
+  the second PU of an HEVC split gets its partner's A1 or B1 in AMVP and drops
+  B1 in merge, as H.265 asks. The programs of release 1.0 keep the old
+  behaviour: AMVP misses A1 of the second PU of a vertical split and B1 of the
+  second PU of 2NxnU and 2NxnD, and merge keeps B1 of the second PU of 2NxN.
+* AV1's PARTITION_VERT_A: the bottom-left square reads B0 in the later right
+  half as available, and the right half's A1 reads the upper square to its
+  left instead of the lower one. Blocks 1 and 3 of PARTITION_HORZ_4 read their
+  B1 as unavailable. The record does not carry the partition type that would
+  tell these cases apart.
 * AVC's 16x8 and 8x16 directional predictions are not built, only the median.
 * AV1: outer rows are kept only for the superblock row above, outer columns
   not at all, the temporal motion projection is not built, and every spatial
@@ -266,10 +276,53 @@ clock tree or cycle count. HEVC merge and AMVP fall back to the centre unit
 when the bottom-right one fails, and AVC temporal direct gives zero MVs, as for
 an intra collocated block. A conforming AVC stream never fails the check.
 
+Release 1.1
+-----------
+
+Release 1.1 is what would be taped out. Its base layers hold a pool of spare
+gates, and its metal layers carry one fix made on them.
+
+The spare pool has 62 clusters of 22 gates (inverters, buffers, a hold buffer,
+NAND2, NAND3, NOR2, AO21, AO22, AOI22, OAI22, OR2 and XOR2 in RVT, and the
+common ones again in SLVT), on a grid of 29.4 um and at half that pitch over
+the control logic, with every input tied. It holds no flops. No standard cell
+is more than 22 um from a cluster, and the pool changes no function, timing,
+port, pin or clock of the ECO layout (``plan.rst``, Spare pool).
+
+The fix adds HEVC's same-CU partner rules as three position codes, ``A1P``,
+``B1M`` and ``B1P`` (``interface.rst``, Same-CU partner rules), resolved in the
+gather's issue registers. It changes no port, pin, cell, clock or cycle count.
+Its effect on each program:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Program
+     - Change
+   * - HEVC merge
+     - B1 of the second PU of 2NxN, 2NxnU and 2NxnD is dropped (code ``B1M``)
+   * - HEVC AMVP
+     - A1 of the second PU of Nx2N, nLx2N and nRx2N and B1 of the second PU of
+       2NxnU and 2NxnD come from the first PU (``A1P``, ``B1P``)
+   * - AV1
+     - the later blocks of PARTITION_VERT and PARTITION_VERT_4 take the block
+       to their left as A1 (``A1P``)
+   * - AVC spatial and temporal
+     - none
+
+The fix needs the release 1.1 program image, which the software loads as
+before: ``ucode/mvp_programs.hex`` of the metal ECO's copy of the sources
+(``build/metal/src/ucode``, written by ``make metal-src``), with the entry
+addresses of its ``mvp_programs.svh``. The entries are those of release 1.0.
+The release 1.0 image runs unchanged on this layout, since the new codes were
+reserved before and no old code changed. The cycles per PU above are the same
+for both images to the second decimal (the workload's PUs are square, where
+the new codes give the old ones).
+
 Hand-off views
 --------------
 
-``make handoff`` writes them into ``build/handoff`` from the ECO layout:
+``make handoff`` writes them into ``build/handoff`` from the metal ECO layout:
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +348,8 @@ Hand-off views
    * - ``mvp_top_scan_chains.txt``
      - chains, lengths and their scan ports
 
-The run records of the frozen design and the ECO are in ``runs/``.
+The run records of the frozen design, the ECO, the spare base and the metal ECO are in
+``runs/``.
 
 Open items
 ----------

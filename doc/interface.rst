@@ -786,9 +786,11 @@ Each above-row bank, the above-left store and scratch give one read to one
 ``GATHER``, and the collocated half two (one for ``COL_BR`` and one for
 ``COL_CTR``). Lanes that name the same unit share a read. When two lanes need
 different units of one bank or of scratch, the lower lane gets it, the higher
-lane is unavailable, and ``STATUS`` bit 5 is set. The skewed bank map keeps
-``A``, ``B``, ``B0``, ``B1`` and ``ABOVE_0`` to ``ABOVE_3`` at an x that is a
-multiple of 4 in different banks.
+lane is unavailable, and ``STATUS`` bit 5 is set. At an x that is a multiple of
+4, the skewed bank map keeps ``ABOVE_0`` to ``ABOVE_3`` in different banks, and
+``B``, ``B0`` and ``B1`` of a PU up to 4 units wide. Wider PUs can put two of
+them in one bank (``B`` and ``B1`` of a PU 8 units wide, for example), and so
+can ``B1`` and an ``ABOVE_k`` code, so a program gathers such pairs apart.
 
 A spatial lane gets ``td0`` = 2 (the AV1 weight) and ``td1`` = 0, and
 ``col`` = 0. A collocated lane gets ``col`` = 1 and the stored ``td0`` and

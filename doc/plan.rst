@@ -142,11 +142,14 @@ above-row column ``X0 - 1`` has already been overwritten by the CTU to the left.
 before the CTU overwrites it, and the next CTU seeds its corner from that.
 
 Availability follows positions, not flags. Inside the CTU a unit is available
-when its z-order index is below that of the PU, which is exact for square and
-horizontal partitions. For the second PU of a vertical split (HEVC Nx2N and the
-asymmetric modes) the left partner's A1 is decoded but has a higher z-order
-index, so it reads as unavailable. HEVC's merge list excludes that candidate
-anyway, but its AMVP list does not, so this is a known deviation.
+when its z-order index is below that of the PU. For the second PU of a vertical
+split (HEVC Nx2N and the asymmetric modes) the left partner's A1 is decoded but
+has a higher z-order index, so it reads as unavailable. HEVC's merge list
+excludes that candidate anyway, but its AMVP list does not. Merge must also
+drop the B1 of the second PU of 2NxN, which z-order gives as available, and
+AMVP must keep the B1 of the second PU of 2NxnU and 2NxnD, which z-order gives
+as unavailable. Both are known deviations of the frozen and range-check builds, and
+the metal ECO build corrects them (Spare cells and the metal-only ECO).
 
 The collocated store holds the compressed MVs of the collocated picture, one
 entry for each 16x16 block, for a window of 512 pixels by one CTU row. The
@@ -532,6 +535,99 @@ repairs timing on the changed paths only. The path from the capture registers
 through the check into the lane registers uses the 100 ps kept for it. Its
 slack before and after the ECO is in ``runs/``.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.1 adds two layouts on top of the range-check ECO. The spare base
+puts a pool of spare gates into the ECO's routed database, and this is the
+layout that would be taped out. The metal ECO then implements HEVC's same-CU
+partner rules (``interface.rst``, Same-CU partner rules) on those spares,
+changing only wires and vias on M1 to M7.
+
+Where the fix goes
+~~~~~~~~~~~~~~~~~~
+
+The gather's availability stage runs from the issue registers through the
+address decode into the read registers, and on the ECO layout it keeps 103.9 ps
+of setup slack at SS and 40.5 ps of hold at FF (``make gather-slack``,
+in-session extraction). A spare in x1 drive costs 50 to 120 ps at SS with the
+wire to its cluster, so a fix inside the stage has room for one level at most.
+The paths into the issue registers themselves, from the microword and the
+record copy, keep 318.5 ps (sign-off SPEF of run r08) and 313 ps on the record
+fields. The partner rules are therefore resolved into the base codes as the
+issue registers take the word (``eco/metal/10_rtl.patch``): the address stage
+sees codes 0, 2, 3, 5 and 6 and is not changed, and only the twenty code bits'
+next state changes. Per lane the logic is ``r ? new : c`` on each of the five
+code bits, where ``r`` marks codes 28 to 30 and ``new`` is a function of the
+code's two low bits and two flags, ``x AND h_m1`` and ``y AND w_m1``. Each flag
+is two AOI22, a NAND2 and a NAND3 on the record fields, and each bit is three
+gates deep from the code bits.
+
+Spare pool
+~~~~~~~~~~
+
+Every cluster holds the same 22 gates: INVx1 (two), BUFx2, the hold buffer
+HB1xp67, NAND2x1, NAND3x1, NOR2x1 (two), AO21x1, AO22x1 (two), AOI22x1,
+OAI22x1, OR2x2 and XOR2x1 in RVT, and INVx1, NAND2x1, NOR2x1, AO21x1, AO22x1,
+OR2x2 and XOR2x1 in SLVT. A metal-only change cannot swap a threshold, so the
+SLVT copies of the gates that short paths use must already stand there. AO22
+serves as a multiplexer wherever the select exists in both polarities, which
+keeps a bit's choice between its old and new value to one level, and an AO21
+whose third input stays on its tie serves as AND2. The pool holds no flops: a
+flop with a tied clock pin is an unclocked register in sign-off's constraint
+check, and a clocked one would add sinks to the kept clock tree, so a fix that
+needs new state is an all-layer ECO.
+
+Clusters stand on a grid of 29.4 um over the core, one in the middle of each of
+9 by 6 squares, moved beside a macro where the point falls on one. Over the
+control logic the pitch halves: a 14.7 um square gets a cluster of its own when
+it holds ten control registers or more (the gather's issue and read registers,
+the sequencer's fetch, operand and dispatch registers, and the list unit's
+issue and staging control). The gather's first stage alone gets six such
+clusters within 20 um of its issue registers. The ECO area north of the
+collocated macros gets one cluster of twice the content. Every input is tied:
+NAND inputs to TIEHIx1 and all others to TIELOx1, so that an unused input of a
+reused NAND or NOR already holds its non-controlling value, with at most twelve
+inputs on a tie.
+
+The spare stage (``flow/spare.tcl``) works on the ECO's routed database. It
+puts each gate into the run of fillers nearest its cluster's site, removes only
+the fillers that the gate covers, locks the gate, routes the tie nets
+incrementally and fills the rest of the gaps again. Run r09 gives 62 clusters
+(43 on the grid, 18 over control logic, 1 in the ECO area), 1,386 spare gates
+and 315 ties (1.33% of the placed cells are spare gates), and no placed
+standard cell is more than 21.9 um from a cluster's centre.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+The metal stage (``flow/metal.tcl``) starts from the spare base's routed
+database. It finds the data pin of each issue register's enable multiplexer
+(synthesis built them as AO22 and AO32 gates, and code bit 10 as an OA33 ahead
+of an inverter), takes the old data net as the input of the new logic, and
+drives the data pin from the logic's output. Each gate goes to the nearest free
+spare of its kind, near the multiplexers that it feeds, since the code bits'
+long wires from the sequencer end there anyway. Code bit 10's multiplexer
+stands beside the sequencer, 150 um east of the others, so its output gate and
+a copy of its lane's ``r`` sit there, fed by the code bits where their buffer
+chains start, 250 ps before they reach the gather. The stage times the mapped
+paths on placement estimates before routing them, moves each reused input from
+its tie net to the new net, routes the changed nets incrementally on M2 to M7,
+and leaves every cell, filler and master of the spare base as it was. A second
+session times the changed paths on extracted wires at both corners and in both
+modes. No cell can change, so timing rests on where the logic lands and on the
+routes alone.
+
+The pool was corrected twice in the spare base before the fix closed in metal
+(run r09). On a pool of 16 gates a cluster without AO22, the first two codes
+took 61 spares in 12 clusters up to 35 um apart and missed setup by 90.5 ps at
+SS before routing. With AO22, a second inverter and NOR2, and the mapping
+anchored at the multiplexers, they met it (+47.0 ps routed). The third code
+then needed more multiplexers and OR2 than the clusters near the gather held,
+and the pool gained a second AO22 in RVT and OR2 in SLVT. The final logic uses
+77 spares in 15 clusters and meets setup by 37.8 ps at SS and hold by 111.7 ps
+at FF on the flow's extraction.
+
 Known deviations
 ----------------
 
@@ -540,7 +636,17 @@ programs' notes, and covered by no test that expects the standard's result:
 
 * HEVC's combined bi-predictive merge candidates are not built.
 * Inside a CTU, availability follows z-order, so the A1 of the second PU of a
-  vertical split reads as unavailable (HEVC AMVP would use it).
+  vertical split and the B1 of the second PU of 2NxnU and 2NxnD read as
+  unavailable (HEVC AMVP would use them), and merge keeps the B1 of the second
+  PU of 2NxN. The metal ECO build corrects all three with codes ``A1P``,
+  ``B1P`` and ``B1M``.
+* AV1's PARTITION_VERT_A: the bottom-left square reads B0 in the right half as
+  available although that half comes later, and the right half's ``A1P`` reads
+  the upper square, which ``A`` reads too, instead of the lower one. The record
+  does not carry the partition type that would tell these cases apart.
+* AV1's PARTITION_HORZ_4: blocks 1 and 3 read their B1, in the block above, as
+  unavailable, since it falls in a later z-order quarter. ``B1P`` would mend
+  them but would break the lower half of PARTITION_HORZ_A, so AV1 keeps ``B1``.
 * AVC's 16x8 and 8x16 directional predictions are not built, only the median.
 * AV1: outer rows are kept only for the superblock row above, outer columns not
   at all, the temporal motion projection is not built, and every spatial
