@@ -42,9 +42,9 @@ pin and balance the block's insertion delay against the registers that talk to
 its ports. The port budgets assume the mean clock arrival at the block's
 registers (``clock_latency_slow.txt`` and ``clock_latency_fast.txt`` of the
 hand-off); the latest arrival is the insertion delay that ``make clock-checks``
-measures. Both are from the ECO layout of commit a181d93 with extracted
-parasitics (runs r07 and r08); the frozen layout (run r06) measures the same
-to 0.1 ps.
+measures. Both are from the metal ECO layout of run r09 with extracted
+parasitics. The spare pool and the fix leave the clock tree as it was, and the
+ECO layout of release 1.0 (runs r07 and r08) measured within 0.3 ps of these.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +55,17 @@ to 0.1 ps.
      - Skew at SS (ps)
      - Limit
    * - ``clk``
-     - 274.5 / 189.2
-     - 296.8 / 206.0
-     - 40.6
+     - 274.7 / 189.3
+     - 297.1 / 206.2
+     - 40.5
      - 350 ps insertion, 80 ps skew
    * - ``clk_lite``
-     - 269.7 / 188.4
-     - 274.5 / 191.6
-     - 11.1
+     - 269.9 / 188.6
+     - 274.8 / 191.7
+     - 11.0
      - 420 ps insertion, 80 ps skew
 
-The registers behind the ports lie within 16.7 ps (SS) and 17.5 ps (FF) of the
+The registers behind the ports lie within 16.5 ps (SS) and 17.4 ps (FF) of the
 mean arrival.
 
 The block divides ``clk`` by two for its AXI4-Lite port. ``clk_lite`` is ``clk``

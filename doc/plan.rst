@@ -548,13 +548,13 @@ Where the fix goes
 ~~~~~~~~~~~~~~~~~~
 
 The gather's availability stage runs from the issue registers through the
-address decode into the read registers, and on the ECO layout it keeps 103.9 ps
-of setup slack at SS and 40.5 ps of hold at FF (``make gather-slack``,
-in-session extraction). A spare in x1 drive costs 50 to 120 ps at SS with the
-wire to its cluster, so a fix inside the stage has room for one level at most.
-The paths into the issue registers themselves, from the microword and the
-record copy, keep 318.5 ps (sign-off SPEF of run r08) and 313 ps on the record
-fields. The partner rules are therefore resolved into the base codes as the
+address decode into the read registers, and on the ECO layout it keeps 92.6 ps
+of setup slack at SS and 41.8 ps of hold at FF (``make gather-slack``,
+in-session extraction; 103.9 ps and 40.5 ps with the sign-off SPEF of run r08).
+A spare in x1 drive costs 50 to 120 ps at SS with the wire to its cluster, so a
+fix inside the stage has room for one level at most. The paths into the issue
+registers themselves, from the microword and the record copy, keep 301.5 ps
+(318.5 ps with the SPEF) and 296.8 ps on the record fields. The partner rules are therefore resolved into the base codes as the
 issue registers take the word (``eco/metal/10_rtl.patch``): the address stage
 sees codes 0, 2, 3, 5 and 6 and is not changed, and only the twenty code bits'
 next state changes. Per lane the logic is ``r ? new : c`` on each of the five
