@@ -13,9 +13,9 @@ proc um {value} { expr {double($value) / $::dbu} }
 # Cluster content
 # Every cluster holds the same gates. RVT has one of each kind, a hold buffer included, and a
 # second inverter, NOR2 and AO22; SLVT repeats the kinds that a fix on a short path would use.
-# AO22 serves as a multiplexer where the select comes in both polarities. A metal-only change cannot swap a
-# threshold, so the fast ones must already stand there. No flops: a tied clock pin would be an
-# unclocked register, and a clocked one would add sinks to the kept clock tree.
+# AO22 serves as a multiplexer where the select comes in both polarities. A metal-only change
+# cannot swap a threshold, so the fast ones must already stand there. No flops: a tied clock
+# pin would be an unclocked register, and a clocked one would add sinks to the kept clock tree.
 set cluster_content {
     INVx1 R INVx1 R BUFx2 R HB1xp67 R NAND2x1 R NAND3x1 R NOR2x1 R NOR2x1 R AO21x1 R AO22x1 R AO22x1 R
     AOI22x1 R OAI22x1 R OR2x2 R XOR2x1 R
