@@ -372,6 +372,87 @@ foreach entry $outputs {
 }
 puts "metal: [dict size $mapped] spare gates used, [dict size $new_nets] nets added, [dict size $touched] nets changed"
 
+# Slew on the changed nets
+# A changed net whose loads see more than 380 ps at SS on placement estimates gets a spare
+# BUFx2 at the centre of its loads more than 10 um from its driver, and those loads move to
+# the buffer; two rounds at most. The estimates read about 10% above the extracted slews,
+# whose limit is 320 ps, and a buffer on a code bit costs the path more than the slew saves.
+proc pin_slew {pin} {
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value > $slew} { set slew $value }
+    }
+    return $slew
+}
+
+proc free_spare {function want_x want_y} {
+    global pool used
+    set best ""
+    foreach inst [dict get $pool $function] {
+        if {[dict exists $used [$inst getName]]} continue
+        lassign [location $inst] x y
+        set distance [expr {abs($x - $want_x) + abs($y - $want_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+    }
+    if {$best eq ""} { error "metal: no free spare $function" }
+    lindex $best 1
+}
+
+set buffered 0
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set slow_nets [dict create]
+    dict for {name inst} $mapped {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [regexp {^spare_\d+_(high|low)_} [$net getName]]} continue
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[pin_slew $pin] > 380.0} { dict set slow_nets [$net getName] $net }
+        }
+    }
+    if {[dict size $slow_nets] == 0} break
+    dict for {net_name net} $slow_nets {
+        lassign [location [[driver_of $net] getInst]] driver_x driver_y
+        set far {}
+        set all {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend all $iterm
+            lassign [location [$iterm getInst]] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 10 * $dbu} { lappend far $iterm }
+        }
+        if {[llength $far] == 0} { set far $all }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [location [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [free_spare BUFx2 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]]
+        set gate buffer$buffered
+        dict set used [$buffer getName] $gate
+        dict set mapped $gate $buffer
+        set output [odb::dbNet_create $block ${prefix}_$gate]
+        dict set new_nets $gate $output
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        set tie [[$buffer findITerm A] getNet]
+        if {$tie ne "NULL"} { dict set touched [$tie getName] $tie }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        dict set touched [$output getName] $output
+        dict set touched $net_name $net
+        lappend logic [list $gate BUFx2 [list A $net_name]]
+        puts "metal: $net_name buffered by [$buffer getName] for [llength $far] loads"
+        incr buffered
+    }
+}
+
 # Changed paths before routing, on placement estimates
 set used_pins [get_pins -of_objects [get_cells [lmap inst [dict values $mapped] { $inst getName }]] \
     -filter "direction == output"]

@@ -37,11 +37,26 @@ foreach mode {func shift} {
             -endpoint_path_count 1 -fields {capacitance slew fanout} -digits 1 >> $report_dir/metal_paths.txt
     }
 }
+# Slew at SS on every pin of the fix's cells, against the Liberty limit of 320 ps
+read_flow_sdc $func_sdc
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [get_cells $used]] {
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value eq "" || $value <= $worst_slew} continue
+        set worst_slew $value
+        set worst_pin [get_full_name $pin]
+    }
+}
+lappend summary [format "slew at SS: worst %.1f ps at %s" $worst_slew $worst_pin]
+
 set handle [open $report_dir/metal_slack.txt w]
 puts $handle "Changed paths through [llength $used] spare gates, extracted wires"
 foreach line $summary { puts $handle "  $line" }
 close $handle
 puts "metal timing: [join $summary {; }]"
+if {$worst_slew > 320.0} { error "metal timing: slew of $worst_slew ps at $worst_pin, over the limit of 320 ps" }
 
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
