@@ -57,15 +57,15 @@ ECO layout of release 1.0 (runs r07 and r08) measured within 0.3 ps of these.
    * - ``clk``
      - 274.7 / 189.3
      - 297.1 / 206.2
-     - 40.5
+     - 40.6
      - 350 ps insertion, 80 ps skew
    * - ``clk_lite``
      - 269.9 / 188.6
-     - 274.8 / 191.7
-     - 11.0
+     - 274.7 / 191.7
+     - 11.1
      - 420 ps insertion, 80 ps skew
 
-The registers behind the ports lie within 16.5 ps (SS) and 17.4 ps (FF) of the
+The registers behind the ports lie within 16.6 ps (SS) and 17.5 ps (FF) of the
 mean arrival.
 
 The block divides ``clk`` by two for its AXI4-Lite port. ``clk_lite`` is ``clk``
@@ -282,7 +282,7 @@ Release 1.1
 Release 1.1 is what would be taped out. Its base layers hold a pool of spare
 gates, and its metal layers carry one fix made on them.
 
-The spare pool has 62 clusters of 22 gates (inverters, buffers, a hold buffer,
+The spare pool has 62 clusters of 22 gates (1,386 gates) (inverters, buffers, a hold buffer,
 NAND2, NAND3, NOR2, AO21, AO22, AOI22, OAI22, OR2 and XOR2 in RVT, and the
 common ones again in SLVT), on a grid of 29.4 um and at half that pitch over
 the control logic, with every input tied. It holds no flops. No standard cell

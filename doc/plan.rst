@@ -615,8 +615,8 @@ paths on placement estimates before routing them, moves each reused input from
 its tie net to the new net, routes the changed nets incrementally on M2 to M7,
 and leaves every cell, filler and master of the spare base as it was. A second
 session times the changed paths on extracted wires at both corners and in both
-modes. No cell can change, so timing rests on where the logic lands and on the
-routes alone.
+modes and checks the slew on the fix's cells. No cell can change, so timing
+rests on where the logic lands, on spare buffers and on the routes alone.
 
 The pool was corrected twice in the spare base before the fix closed in metal
 (run r09). On a pool of 16 gates a cluster without AO22, the first two codes
@@ -624,9 +624,16 @@ took 61 spares in 12 clusters up to 35 um apart and missed setup by 90.5 ps at
 SS before routing. With AO22, a second inverter and NOR2, and the mapping
 anchored at the multiplexers, they met it (+47.0 ps routed). The third code
 then needed more multiplexers and OR2 than the clusters near the gather held,
-and the pool gained a second AO22 in RVT and OR2 in SLVT. The final logic uses
-77 spares in 15 clusters and meets setup by 37.8 ps at SS and hold by 111.7 ps
-at FF on the flow's extraction.
+and the pool gained a second AO22 in RVT and OR2 in SLVT. Its sign-off then
+found two nets over the 320 ps slew limit at SS: code bit 10 on its way west,
+and the horizontal-split flag with six loads, both driven by x1 cells. The
+stage now gives a spare BUFx2 to each changed net whose loads see more than
+380 ps on placement estimates (about 10% above the extraction), at the centre
+of its far loads. A code bit's net stays unbuffered below that, since a buffer
+there costs the path more than the slew saves. The final logic uses 79 spares
+(two of them buffers) in 15 clusters, and on the flow's extraction it meets
+setup by 36.2 ps at SS and hold by 110.5 ps at FF, with 316.8 ps of slew at
+worst.
 
 Known deviations
 ----------------
