@@ -45,3 +45,26 @@ mvp_eco,setup_slack_ns,0.028509
 mvp_eco,synth_cells,84184
 mvp_eco,timed_endpoints,83242
 mvp_eco,wire_length_um,1.34897e+06
+mvp_spare,bench_cycles_per_pu,29.93
+mvp_spare,bench_cycles_per_pu_av1,63.73
+mvp_spare,bench_cycles_per_pu_avc_spatial,56.82
+mvp_spare,bench_cycles_per_pu_avc_temporal,59.11
+mvp_spare,bench_cycles_per_pu_hevc_amvp,54.48
+mvp_spare,bench_cycles_per_pu_hevc_merge,28.59
+mvp_spare,bench_lanes,8
+mvp_spare,bench_mixed_cycles_per_pu,41.58
+mvp_spare,cell_area_um2,16504.6
+mvp_spare,core_area_um2,46770.7
+mvp_spare,cycles_per_pu_at_8_lanes,29.93
+mvp_spare,die_area_um2,47728.9
+mvp_spare,excepted_endpoints,18
+mvp_spare,exceptions,8
+mvp_spare,hold_slack_ns,0.008942
+mvp_spare,max_delays_ns,2.4704
+mvp_spare,multicycles,3
+mvp_spare,period_ns,1.176
+mvp_spare,power_mw,88.6916
+mvp_spare,setup_slack_ns,0.028508
+mvp_spare,synth_cells,84184
+mvp_spare,timed_endpoints,83242
+mvp_spare,wire_length_um,1.35065e+06
