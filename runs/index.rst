@@ -99,3 +99,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,327 and 16,349
+   * - ``r09_spare_metal``
+     - a53ec5a, spare base and metal ECO on the r07 layout
+     - spare stage, metal stage, own checks, recorded sign-off of the spare base (the metal ECO's stopped with the machine)
+     - 105,660 (1,386 spare gates, 315 ties)
+     - +36.2 (changed paths of the metal ECO)
+     - 0
+     - +110.5 (FF, changed paths)
+     - 0
+     - 0
+     - 16,505
