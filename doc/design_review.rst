@@ -350,7 +350,7 @@ partition mode that it names.
      - high
      - The 1.1 patches live in ``eco/metal/`` and go to their own copy
        (``make metal-src``) after the range check's.
-     - ``make signoff``: SIGNOFF PASS for all four configurations
+     - ``make signoff``: SIGNOFF PASS for all four configurations (run r10)
    * - S3
      - Spare flops with tied clock pins are unclocked registers in both modes,
        and clocked ones add sinks to the kept tree.

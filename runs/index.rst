@@ -109,3 +109,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,505
+   * - ``r10_release``
+     - dc2e26e, ``make signoff`` from a clean checkout
+     - all four layouts to GDS, four recorded sign-off runs
+     - 103,777, 103,959, 105,660 and 105,660
+     - +28.5 (sign-off, SS, each layout)
+     - 0
+     - +8.9 (FF, each layout)
+     - 0
+     - 0
+     - 16,327, 16,349, 16,505 and 16,505

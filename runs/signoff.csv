@@ -45,6 +45,29 @@ mvp_eco,setup_slack_ns,0.028509
 mvp_eco,synth_cells,84184
 mvp_eco,timed_endpoints,83242
 mvp_eco,wire_length_um,1.34897e+06
+mvp_metal,bench_cycles_per_pu,29.93
+mvp_metal,bench_cycles_per_pu_av1,63.73
+mvp_metal,bench_cycles_per_pu_avc_spatial,56.82
+mvp_metal,bench_cycles_per_pu_avc_temporal,59.11
+mvp_metal,bench_cycles_per_pu_hevc_amvp,54.48
+mvp_metal,bench_cycles_per_pu_hevc_merge,28.59
+mvp_metal,bench_lanes,8
+mvp_metal,bench_mixed_cycles_per_pu,41.58
+mvp_metal,cell_area_um2,16504.6
+mvp_metal,core_area_um2,46770.7
+mvp_metal,cycles_per_pu_at_8_lanes,29.93
+mvp_metal,die_area_um2,47728.9
+mvp_metal,excepted_endpoints,18
+mvp_metal,exceptions,8
+mvp_metal,hold_slack_ns,0.008942
+mvp_metal,max_delays_ns,2.4704
+mvp_metal,multicycles,3
+mvp_metal,period_ns,1.176
+mvp_metal,power_mw,88.6974
+mvp_metal,setup_slack_ns,0.028508
+mvp_metal,synth_cells,84069
+mvp_metal,timed_endpoints,83242
+mvp_metal,wire_length_um,1.35365e+06
 mvp_spare,bench_cycles_per_pu,29.93
 mvp_spare,bench_cycles_per_pu_av1,63.73
 mvp_spare,bench_cycles_per_pu_avc_spatial,56.82

@@ -7,9 +7,10 @@ direct, the AV1 reference stack) that gathers, scales, prunes and selects
 candidates, and sends the final motion vectors to motion compensation. It is
 built flat in ASAP7 at 850 MHz, with about 85,000 standard cells and 16 SRAM
 macros, and went through one ECO after sign-off: a range check on collocated
-MVs.
+MVs. Release 1.1 adds a pool of spare gates in the base layers and one fix made
+on them in metal only: HEVC's same-CU partner rules.
 
-![ECO layout: cells coloured by unit, the range check's cells in white in the ECO area north of the collocated macros](runs/r07_eco_units.png)
+![Metal ECO layout: cells coloured by unit, the spare pool in white, the spares that the fix uses in green](runs/r09_metal_units.png)
 
 **Release 1.0 is commit a181d93.** One `make signoff` from a clean checkout with
 an empty build folder (run r08) rebuilt the frozen design and the ECO and gave
@@ -17,49 +18,74 @@ SIGNOFF PASS for both, `signoff/mvp.toml` and `signoff/mvp_eco.toml`, with the
 project's own checks passing on each. Figures on the SRAMs rest on their
 typical-only abstract models and are estimates.
 
+**Release 1.1 is commit dc2e26e.** One `make signoff` from a clean checkout of
+it with an empty build folder (run r10, 3 hours 28 minutes) rebuilt all four
+layouts, each identical to its earlier build, and gave SIGNOFF PASS for each:
+the frozen design, the ECO, the spare base and the metal ECO
+(`signoff/mvp.toml`, `signoff/mvp_eco.toml`, `signoff/mvp_spare.toml`,
+`signoff/mvp_metal.toml`), with the project's own checks passing on each. CI
+on a clean clone of dc2e26e passed (22 passed, 0 failed).
+
 ## Targets and results
 
 Figures name the run (records in `runs/`) that made them: run r06 is commit
-e2a4854, runs r07 and r08 are commit a181d93. The frozen design is the RTL of
-commit 8dbe52b on the flow of commit e2a4854; the ECO is that layout with the
-patches of `eco/`.
+e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e. The
+frozen design is the RTL of commit 8dbe52b on the flow of commit e2a4854; the
+ECO is that layout with the patches of `eco/`; the spare base is the ECO layout
+with the spare pool; the metal ECO is the spare base with the partner rules of
+`eco/metal/` made on its spares.
 
-| Target | Specification | Frozen design | ECO |
-|---|---|---|---|
-| Clock, setup | 850 MHz, 1176 ps at SS, 0.63 V, 100 C, 5% OCV | +28.5 ps at SS (r06, e2a4854; the same in r08, a181d93) | +28.5 ps at SS, the changed paths more (+19.4 ps in the flow's own timing) (r08, a181d93) |
-| Hold | at SS and FF, 8 ps uncertainty | +8.9 ps at FF, +25.3 ps at SS (r06) | +8.9 ps at FF, +26.0 ps at SS (r08) |
-| Size | about 50,000 cells (ceiling 100,000) | 84,812 after synthesis, 103,777 placed with scan, tree, repair and hold cells (r06) | 84,184 after synthesis, 103,959 placed (182 added, r07) |
-| Macros | 16 SRAMs | 16 | 16 |
-| Outline | die at most 47,730 um2, about 1.5:1 | 267.03 x 178.74 um, 47,729 um2 (r06) | unchanged, pins and placement kept (frozen check, r08) |
-| Starting utilization | 52% | 51.93%, 55.9% after routing (r06) | 56.0% after the ECO (r07) |
-| SLVT share | at most 35% of cells | 8.6% routed (r06) | 8.9% (r07) |
-| Throughput | at most 40 cycles per PU at 8 lanes | 29.93 on a CTU row of 8x8 merge PUs (r06) | 29.93, unchanged (r08) |
-| Insertion delay | 350 ps on clk, 420 ps on clk_lite | 296.9 ps on clk, 274.5 ps on clk_lite, SS (r06) | 296.8 ps and 274.5 ps (r07) |
-| Skew | 80 ps | 40.6 ps on clk, 11.1 ps on clk_lite, SS (r06) | 40.6 ps and 11.1 ps (r07) |
-| Port registers | within 50 ps of their mean | 16.7 ps, SS (r06) | 16.7 ps (r07) |
-| Static IR drop | 3% per rail | 1.77% VDD, 1.69% VSS (r06) | 1.77% VDD, 1.69% VSS (r08) |
-| Routing and DRC | no overflow, no DRC marker | 0 overflow, 0 router violations (r06) | 0 markers after the ECO's incremental route (r07), routing and drc pass (r08) |
-| ECO margin | 100 ps on the collocated read path, ECO area at most 60% | 176.1 ps, 6.0% (r06) | +19.4 ps left on the changed paths (r07) |
-| Hold cells | none given | 2,171 (9,235 in r05) | 2,171 (r07) |
-| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) |
-| Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93) | SIGNOFF PASS (r08, a181d93) |
+| Target | Specification | Frozen design | ECO | Spare base | Metal ECO |
+|---|---|---|---|---|---|
+| Clock, setup | 850 MHz, 1176 ps at SS, 0.63 V, 100 C, 5% OCV | +28.5 ps at SS (r06, e2a4854; the same in r08, a181d93, and r10, dc2e26e) | +28.5 ps at SS, the changed paths more (+19.4 ps in the flow's own timing) (r08, a181d93; r10) | +28.5 ps at SS (r09; r10, dc2e26e) | +28.5 ps at SS (r10, dc2e26e); the changed paths +36.2 ps in the flow's timing (r09, r10) |
+| Hold | at SS and FF, 8 ps uncertainty | +8.9 ps at FF, +25.3 ps at SS (r06) | +8.9 ps at FF, +26.0 ps at SS (r08) | +8.9 ps at FF, +26.0 ps at SS (r09, r10) | +8.9 ps at FF, +26.0 ps at SS (r10) |
+| Size | about 50,000 cells (ceiling 100,000) | 84,812 after synthesis, 103,777 placed with scan, tree, repair and hold cells (r06) | 84,184 after synthesis, 103,959 placed (182 added, r07) | 105,660 placed: 1,386 spare gates and 315 ties added (r09) | 84,085 after synthesis of the patched RTL (84,069 by sign-off's count), 105,660 placed, none added (r09, r10) |
+| Macros | 16 SRAMs | 16 | 16 | 16 | 16 |
+| Outline | die at most 47,730 um2, about 1.5:1 | 267.03 x 178.74 um, 47,729 um2 (r06) | unchanged, pins and placement kept (frozen check, r08) | unchanged, pins and placement kept (frozen check, r09) | unchanged, pins, base layers and M8 and M9 kept (frozen check, r09) |
+| Starting utilization | 52% | 51.93%, 55.9% after routing (r06) | 56.0% after the ECO (r07) | 56.3% (r09) | 56.3% (r09) |
+| SLVT share | at most 35% of cells | 8.6% routed (r06) | 8.9% (r07) | 9.2% (r09) | 9.2% (r09) |
+| Throughput | at most 40 cycles per PU at 8 lanes | 29.93 on a CTU row of 8x8 merge PUs (r06) | 29.93, unchanged (r08) | 29.93 (r09) | 29.93, every program unchanged (r09) |
+| Insertion delay | 350 ps on clk, 420 ps on clk_lite | 296.9 ps on clk, 274.5 ps on clk_lite, SS (r06) | 296.8 ps and 274.5 ps (r07) | 296.8 ps and 274.5 ps (r09) | 297.1 ps and 274.7 ps (r09) |
+| Skew | 80 ps | 40.6 ps on clk, 11.1 ps on clk_lite, SS (r06) | 40.6 ps and 11.1 ps (r07) | 40.6 ps and 11.1 ps (r09) | 40.6 ps and 11.1 ps (r09) |
+| Port registers | within 50 ps of their mean | 16.7 ps, SS (r06) | 16.7 ps (r07) | 16.7 ps (r09) | 16.6 ps (r09) |
+| Static IR drop | 3% per rail | 1.77% VDD, 1.69% VSS (r06) | 1.77% VDD, 1.69% VSS (r08) | 1.77% VDD, 1.69% VSS (r09, r10) | 1.77% VDD, 1.69% VSS (r10) |
+| Routing and DRC | no overflow, no DRC marker | 0 overflow, 0 router violations (r06) | 0 markers after the ECO's incremental route (r07), routing and drc pass (r08) | 0 markers after the tie nets' route, routing and drc pass (r09) | 0 markers after the incremental route (r09), routing and drc pass (r10) |
+| ECO margin | 100 ps on the collocated read path, ECO area at most 60% | 176.1 ps, 6.0% (r06) | +19.4 ps left on the changed paths (r07) | 62 clusters, no cell more than 21.9 um from one (r09) | +36.2 ps setup at SS, +110.5 ps hold at FF on the changed paths, slew 316.8 ps at worst (r09, r10); 318.3 ps in sign-off (limit 320, r10) |
+| Hold cells | none given | 2,171 (9,235 in r05) | 2,171 (r07) | 2,171 (r09) | 2,171 (r09) |
+| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) | 99.94% and 99.86% (r09, r10) | 99.94% and 99.86% (r10) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) | 30 of 30, 19 of 20 (the same survivor, r09, r10) | 30 of 30, 19 of 20 (the same survivor, r10) |
+| Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) | EQUIVALENT to the ECO's RTL (r09) | EQUIVALENT to the RTL with the partner rules (r09) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e) | SIGNOFF PASS, recorded (r10, dc2e26e) |
 
 ## Closed and open
 
-Closed: the frozen design and the ECO are signed off in one release run, the
-hand-off views are built by `make handoff` from the ECO layout, and
-`signoff/pending` is empty.
+Closed: release 1.0, the frozen design and the ECO, signed off in one release
+run (r08). Release 1.1: all four layouts signed off in one recorded release
+run from a clean checkout of dc2e26e (r10), each identical to its earlier
+build (final DEF md5 f1ad5561, 7393653b, 9b82cd3b and e3b11912), with the
+project's own checks passing on each; the hand-off views are built by `make
+handoff` from the metal ECO layout. `signoff/pending` is empty. CI on a clean
+clone of dc2e26e: 22 passed, 0 failed, in 9.6 minutes.
 
-CI on the release commit itself failed its floorplan check: the checker's
+CI on the release 1.0 commit itself failed its floorplan check: the checker's
 trace of the scan chains stopped at a clock-cell inverter that repair had put
 on a chain link. Commit 5e7a31e fixes the checker and changes nothing that
 `make signoff` builds or judges; CI passes from there on (run r08).
 
-Open, and listed as weaknesses rather than misses:
+Open: nothing that a limit or the pending list holds.
+
+Weaknesses, listed rather than missed:
 
 - SRAM timing, power and IR figures rest on typical-only abstract views.
+- The programs follow z-order availability where the record lacks the
+  partition type: AV1's PARTITION_VERT_A (B0 of the bottom-left square, A1 of
+  the right half) and blocks 1 and 3 of PARTITION_HORZ_4 (B1). The release 1.0
+  programs keep the HEVC partner faults that release 1.1 mends.
+- The metal ECO's changed paths meet setup by 36.2 ps at SS, and its worst
+  slew is 318.3 ps against the limit of 320 in sign-off's extraction (316.8 ps
+  in the flow's, r10): the code bits' nets now drive five or six spares from
+  the x1 cells that drove one multiplexer pin, which no metal-only change can
+  resize. A further metal ECO on these nets has almost no slew left.
 - The bench draws one random generator from several per-clock processes, so a
   seed gives slightly different traffic in the two simulators (cycles per PU
   differ by up to 1%).
@@ -74,14 +100,14 @@ Open, and listed as weaknesses rather than misses:
   keeps other cells out too (6% density there).
 - The flow's own timing reports read a few ps more pessimistic than sign-off's
   own extraction.
-- One control mutant of the ECO's sign-off run survives; it is equivalent
-  under the AXI4-Lite rule that `WDATA` holds while `WVALID` is high and
-  `WREADY` low (r08), so no test was added.
+- One control mutant survives in the ECO's, the spare base's and the metal
+  ECO's runs; it is equivalent under the AXI4-Lite rule that `WDATA` holds
+  while `WVALID` is high and `WREADY` low (r08), so no test was added.
 - Gate-level simulation runs only in the sign-off command's two-state
   simulator; the four-state simulator runs the bench on the RTL (in CI and in
   `make signoff`).
 
-## RTL freeze and the ECO
+## RTL freeze, the ECO and release 1.1
 
 The RTL is frozen at commit 8dbe52b (`rtl/`, unchanged since); the outline
 follows from it and is fixed in `flow/settings.tcl`. The ECO leaves the frozen
@@ -90,6 +116,14 @@ RTL, model and bench changes are patches in `eco/` that `make eco-src` applies
 to a copy, and `make eco` synthesizes the copy and runs the ECO stage on the
 frozen routed database. `signoff/mvp_eco.toml` includes the same locked
 limits and adds a `[frozen]` table against the frozen layout.
+
+Release 1.1 leaves both as they are too. `make spare` adds the spare pool to
+the ECO's routed database (`flow/spare.tcl`), and `make metal` applies the
+partner rules' patches in `eco/metal/` after the range check's to a copy of
+its own (`build/metal/src`), synthesizes it, and maps the fix onto spares of
+the spare base in metal only (`flow/metal.tcl`). `signoff/mvp_spare.toml`
+freezes the ECO layout's placement, and `signoff/mvp_metal.toml` freezes the
+spare base's base layers and its M8 and M9 power grid.
 
 ## Layout of the repository
 
@@ -100,11 +134,11 @@ limits and adds a `[frozen]` table against the frozen layout.
 | `tb/` | self-checking top-level testbench |
 | `ucode/` | microprograms, their assembler and the generated image |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO and hand-off stages (OpenROAD Tcl) |
-| `eco/` | the ECO's patches and make rules |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO, spare, metal ECO and hand-off stages (OpenROAD Tcl) |
+| `eco/` | the ECO's patches and make rules; `eco/metal/` those of the partner rules, the spare base and the metal ECO |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of the frozen design and the ECO, the locked limits, the IR feed points and the open items |
+| `signoff/` | sign-off configurations of the frozen design, the ECO, the spare base and the metal ECO, the locked limits, the IR feed points and the open items |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), design review, integration notes |
 | `runs/` | run table and records |
 
@@ -116,20 +150,24 @@ Verilator, KLayout, and the `signoff` command, which is the project's sign-off.
 
     make gds            # synthesis to the frozen layout and its GDS
     make eco            # patched copy, its synthesis, the ECO stage and GDS
-    make handoff        # hand-off views of the ECO layout
-    make signoff        # both layouts, both sign-off runs and the project's own checks on each
+    make spare          # the spare base on the ECO layout, and its GDS
+    make metal          # the partner rules' copy, its synthesis, the metal ECO and GDS
+    make handoff        # hand-off views of the metal ECO layout
+    make signoff        # all four layouts, their sign-off runs and the project's own checks on each
     make ci             # the CI checks
 
 The test command is `bash .ci/run`, which runs `make ci`: the lock, design,
 bench, coverage and mutants checks of `signoff`, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off
 check on the placed DEF, the floorplan and scan checks, the four-state bench,
-the ECO's bench on its patched copy (and its range cases failing on the frozen
-RTL), and the project's own checks (scan flush, SLVT share, four-state reset),
-each with a bad input that it must fail on. `make signoff` (with
-`SIGNOFF_ARGS=--record` for a recorded run) rebuilds everything from a clean
-checkout and runs, for the frozen design and then for the ECO, the whole
-sign-off run and the project's own checks: equivalence, scan flush, SLVT share,
-four-state reset and bench, the ECO margin and worst-path reports, the hold-cell
+the ECO's and the metal ECO's benches on their patched copies (and their new
+cases failing on the build before them), the design and bench checks of
+`signoff` on both copies, and the project's own checks (scan flush, SLVT share,
+four-state reset), each with a bad input that it must fail on. `make signoff`
+(with `SIGNOFF_ARGS=--record` for a recorded run) rebuilds everything from a
+clean checkout and runs, for the frozen design, the ECO, the spare base and the
+metal ECO in turn, the whole sign-off run and the project's own checks:
+equivalence, scan flush, SLVT share, four-state reset and bench, the ECO margin,
+the slack of the gather's first stage and worst-path reports, the hold-cell
 count, and insertion delay, skew and port-register window on the routed
 database.
