@@ -17,6 +17,7 @@ include scripts/checks.mk
 include scripts/reports.mk
 include eco/eco.mk
 include eco/metal/metal.mk
+include fast/fast.mk
 
 # microcode image
 ucode:
