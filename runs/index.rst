@@ -119,3 +119,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,327, 16,349, 16,505 and 16,505
+   * - ``r11_trial``
+     - d64cbaf, release 1.1 RTL at 1 GHz
+     - global placement
+     - 85,751 after synthesis
+     - -93.7
+     - -2,283
+     - not run
+     - not run
+     - not run
+     - 14,723 (floorplan)
