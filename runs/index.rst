@@ -123,8 +123,8 @@ each run stands beside this table.
      - d64cbaf, release 1.1 RTL at 1 GHz
      - global placement
      - 85,751 after synthesis
-     - -93.7
-     - -2,283
+     - -168.9
+     - -3,030
      - not run
      - not run
      - not run
