@@ -84,6 +84,24 @@ echo "=== metal-function: signoff run signoff/mvp_metal.toml --only design,bench
 signoff run signoff/mvp_metal.toml --only design,bench --out build/signoff/ci-metal > build/ci/metal-function.log 2>&1 &
 metal_function_job=$!
 
+# the 1 GHz grade: its copy's design file and bench in the sign-off command, its flow
+# through global placement and the early sign-off check on its placed DEF (both in the
+# background), its bench in the four-state simulator, the placed netlist against its RTL,
+# its starting utilization and the path-group report, with their bad cases
+check fast-src make fast-src
+echo "=== fast-function: signoff run signoff/mvp_fast.toml --only lock,design,bench (in the background)"
+signoff run signoff/mvp_fast.toml --only lock,design,bench --out build/signoff/ci-fast > build/ci/fast-function.log 2>&1 &
+fast_function_job=$!
+check fast-place make fast-place
+echo "=== fast-early: make fast-early (in the background)"
+make fast-early > build/ci/fast-early.log 2>&1 &
+fast_early_job=$!
+check fast-utilization make fast-utilization
+check fast-utilization-bad make fast-utilization-bad
+check fast-equivalence make fast-place-equivalence
+check path-groups-bad make path-groups-bad
+check fast-bench make bench-4state DESIGN=build/fast/design.json CHECKS_DIR=build/fast/checks
+
 # constraints and taps on the placed DEF
 check early make early
 
@@ -96,6 +114,13 @@ tail -n 5 build/ci/eco-function.log
 wait "$metal_function_job"
 report metal-function $?
 tail -n 5 build/ci/metal-function.log
+
+wait "$fast_function_job"
+report fast-function $?
+tail -n 5 build/ci/fast-function.log
+wait "$fast_early_job"
+report fast-early $?
+tail -n 5 build/ci/fast-early.log
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -12,10 +12,11 @@ FAST_SYNTH_DIR := $(FAST_DIR)/synth
 FAST_FLOW_DIR := $(FAST_DIR)/flow
 FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard fast/*.patch))
 FAST_SDC := constraints/fast/mvp_func.sdc
-FAST_SCRIPTS := flow/fast/stage.tcl flow/fast/settings.tcl $(FLOW_SCRIPTS)
-FAST_LATE_SCRIPTS := flow/fast/stage.tcl flow/fast/settings.tcl $(LATE_SCRIPTS)
-# A stage of the 850 MHz flow run for the grade: $(1) is the stage script
-FAST_STAGE_RUN = env FAST_STAGE=$(1) $(LAYOUT) flow/fast/stage.tcl
+FAST_SCRIPTS := flow/fast/stage.sh flow/fast/stage.tcl flow/fast/settings.tcl $(FLOW_SCRIPTS)
+FAST_LATE_SCRIPTS := flow/fast/stage.sh flow/fast/stage.tcl flow/fast/settings.tcl $(LATE_SCRIPTS)
+# A script of the 850 MHz flow run for the grade: $(FAST_LAYOUT) SCRIPT
+FAST_LAYOUT := bash flow/fast/stage.sh $(LAYOUT)
+FAST_STAGE_RUN = $(FAST_LAYOUT) $(1)
 
 TRIAL_DIR ?= build/fast-trial
 TRIAL_SRC := $(TRIAL_DIR)/src
@@ -82,8 +83,15 @@ FAST_NETLIST := $(FAST_SYNTH_DIR)/mvp_top.v
 .PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-base fast-layout fast-gds fast \
     fast-place-netlist fast-place-equivalence fast-early fast-netlist fast-equivalence
 
+# The copy is made in a folder beside it and then only changed files are written over, so
+# that a check reading the copy in the background never sees it half made.
 fast-src:
-	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(FAST_DIR) ECO_PATCHES="$(FAST_PATCHES)"
+	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(FAST_DIR)/next ECO_PATCHES="$(FAST_PATCHES)"
+	@mkdir -p $(FAST_SRC)
+	@rsync -a --checksum --delete $(FAST_DIR)/next/src/ $(FAST_SRC)/
+	@sed 's#$(FAST_DIR)/next/src/#$(FAST_SRC)/#g' $(FAST_DIR)/next/design.json > $(FAST_DIR)/next/design.fast.json
+	@cmp -s $(FAST_DIR)/next/design.fast.json $(FAST_DIR)/design.json || cp $(FAST_DIR)/next/design.fast.json $(FAST_DIR)/design.json
+	@echo "fast-src: $(FAST_SRC) and $(FAST_DIR)/design.json up to date"
 
 fast-synth: fast-src
 	$(STAGE) $(FAST_SYNTH_DIR)/synth.stamp $(FAST_SYNTH_DIR)/synth.log "$(FAST_NETLIST)" \
@@ -109,8 +117,8 @@ fast-place: fast-floorplan
 
 fast-cts: fast-place
 	$(STAGE) $(FAST_FLOW_DIR)/4_cts.stamp $(FAST_FLOW_DIR)/logs/4_cts.log "$(FAST_FLOW_DIR)/4_cts.odb" \
-	    -- $(FAST_FLOW_DIR)/3_place.odb $(FAST_SDC) flow/cts.tcl flow/scan.tcl $(FAST_LATE_SCRIPTS) \
-	    -- env FLOW_DIR=$(FAST_FLOW_DIR) $(call FAST_STAGE_RUN,flow/cts.tcl)
+	    -- $(FAST_FLOW_DIR)/3_place.odb $(FAST_SDC) flow/fast/cts.tcl flow/scan.tcl $(FAST_LATE_SCRIPTS) \
+	    -- env FLOW_DIR=$(FAST_FLOW_DIR) $(call FAST_STAGE_RUN,flow/fast/cts.tcl)
 	@grep -E '^(sram clock|scan|4_cts)' $(FAST_FLOW_DIR)/logs/4_cts.log
 
 fast-route: fast-cts
@@ -174,3 +182,71 @@ fast-equivalence: fast-synth fast-netlist
 	    -- bash $(CHECK_EQUIVALENCE) $(FAST_SRC)/rtl/files.f $(FAST_FINAL_DIR)/6_final.v $(FAST_SYNTH_DIR)/stages \
 	       $(FAST_DIR)/equiv $(THREADS)
 	@grep -E 'Verdict' $(FAST_DIR)/equiv/equivalence.log | sed 's/.*Verdict/Verdict/'
+
+# The project's own checks on the grade: equivalence, scan flush, SLVT share, reset from X,
+# the four-state bench, the floorplan's utilization, worst paths, hold cells and the clock
+# tree at 1 GHz. The check scripts run through the grade's settings and constraints.
+FAST_CHECKS_DIR := $(FAST_DIR)/checks
+FAST_REPORTS_DIR := $(FAST_DIR)/reports
+.PHONY: fast-checks fast-utilization fast-utilization-bad
+
+# Starting utilization against 52% of the fixed outline; the bad case holds it to 50%.
+FAST_UTILIZATION := 52.0
+fast-utilization: fast-floorplan
+	@python3 scripts/start_utilization.py $(FAST_FLOW_DIR)/logs/2_floorplan.log --max $(FAST_UTILIZATION)
+
+fast-utilization-bad: fast-floorplan
+	@if python3 scripts/start_utilization.py $(FAST_FLOW_DIR)/logs/2_floorplan.log --max 50.0; then \
+	    echo "fast-utilization-bad: the check passed a ceiling of 50%"; exit 1; \
+	fi
+	@echo "fast-utilization-bad: failed as expected"
+
+fast-checks: fast fast-netlist
+	status=0; \
+	$(MAKE) fast-equivalence || status=1; \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(FAST_CHECKS_DIR) SCAN_NETLIST=$(FAST_FINAL_DIR)/6_final.v \
+	    SCAN_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(FAST_FINAL_DIR)/6_final.v RESET_RTL=$(FAST_SRC)/rtl \
+	    DESIGN=$(FAST_DIR)/design.json || status=1; \
+	$(MAKE) fast-utilization || status=1; \
+	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(FAST_FINAL_DIR) REPORTS_DIR=$(FAST_REPORTS_DIR) \
+	    CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
+	$(MAKE) clock-checks CLOCK_DB=$(FAST_FINAL_DIR)/6_final.odb CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
+	exit $$status
+
+# The path-group report fails on a named path that matches no pin.
+.PHONY: path-groups-bad
+path-groups-bad: fast-place
+	@mkdir -p $(FAST_DIR)/path_groups_bad
+	@if GROUP_DB=$(FAST_FLOW_DIR)/3_place.odb GROUP_SDC=$(FAST_SDC) GROUP_LIMIT=0 GROUP_NAMED=tests/cases/trial_paths_bad.tcl \
+	        GROUP_TSV=$(FAST_DIR)/path_groups_bad/paths.tsv timeout 1800 $(LAYOUT) scripts/path_groups.tcl \
+	        > $(FAST_DIR)/path_groups_bad/result.txt 2>&1; then \
+	    echo "path-groups-bad: the report passed a named path that matches no pin"; exit 1; \
+	fi
+	@grep -E 'nothing matches u_seq/no_such_register' $(FAST_DIR)/path_groups_bad/result.txt | tail -n 1
+	@echo "path-groups-bad: failed as expected"
+
+# Hand-off views of the grade, beside those of the metal ECO
+FAST_HANDOFF_DIR ?= build/handoff_fast
+.PHONY: fast-handoff
+fast-handoff: fast-gds
+	mkdir -p $(FAST_HANDOFF_DIR)
+	rm -f $(FAST_HANDOFF_DIR)/mvp_func.sdc $(FAST_HANDOFF_DIR)/mvp_shift.sdc
+	$(STAGE) $(FAST_HANDOFF_DIR)/slow.stamp $(FAST_HANDOFF_DIR)/slow.log \
+	    "$(FAST_HANDOFF_DIR)/mvp_top_slow.lib $(FAST_HANDOFF_DIR)/mvp_top.lef $(FAST_HANDOFF_DIR)/mvp_top.v" \
+	    -- $(FAST_FINAL_DIR)/6_final.odb $(FAST_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(FAST_SCRIPTS) \
+	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(FAST_HANDOFF_DIR) FLOW_DIR=$(FAST_FINAL_DIR) $(FAST_LAYOUT) flow/handoff.tcl
+	$(STAGE) $(FAST_HANDOFF_DIR)/fast.stamp $(FAST_HANDOFF_DIR)/fast.log "$(FAST_HANDOFF_DIR)/mvp_top_fast.lib" \
+	    -- $(FAST_FINAL_DIR)/6_final.odb $(FAST_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(FAST_SCRIPTS) \
+	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(FAST_HANDOFF_DIR) FLOW_DIR=$(FAST_FINAL_DIR) $(FAST_LAYOUT) flow/handoff.tcl
+	cp $(FAST_FINAL_DIR)/6_final.gds $(FAST_HANDOFF_DIR)/mvp_top.gds
+	python3 scripts/handoff_sdc.py --sdc $(FAST_SDC) --late $(FAST_HANDOFF_DIR)/clock_latency_slow.txt \
+	    --early $(FAST_HANDOFF_DIR)/clock_latency_fast.txt --output $(FAST_HANDOFF_DIR)/mvp_top_func.sdc
+	python3 scripts/handoff_sdc.py --sdc constraints/mvp_shift.sdc --late $(FAST_HANDOFF_DIR)/clock_latency_slow.txt \
+	    --early $(FAST_HANDOFF_DIR)/clock_latency_fast.txt --output $(FAST_HANDOFF_DIR)/mvp_top_shift.sdc
+	{ echo "# scan_en = 1 shifts every chain, at 200 MHz at most. Every scan flop has only an inverted"; \
+	  echo "# output, so a bit inverts at each stage of a chain."; \
+	  grep '^chain' $(FAST_FLOW_DIR)/scan_chains.txt; } > $(FAST_HANDOFF_DIR)/mvp_top_scan_chains.txt
+	@ls -l $(FAST_HANDOFF_DIR)
+
+# make handoff builds the grade's views too.
+handoff: fast-handoff
