@@ -388,3 +388,67 @@ partition mode that it names.
        since ``B1P`` would break PARTITION_HORZ_A (HORZ_4 listed instead).
      - ``partner_hevc_amvp_b1_kept_*``, ``partner_av1_horz4_later_blocks_*``,
        ``partner_av1_horz_a_lower_half_*``
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+The plan of the 1 GHz grade and its locked limits were read against the
+requirements and the landed design, and its findings are G1 to G5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gather's collocated stage with the range check had +19.4 ps at
+       850 MHz (run r07) and its availability stage +92.6 ps, so both fail at
+       1 GHz, while the plan kept the check after the capture registers and
+       the gather at four cycles.
+     - high
+     - Every group under 176 ps is listed from a trial; the check moves into
+       the SRAM read cycle ahead of the capture registers, the banks of the
+       above-row codes are found beside the code decode, and the capture and
+       hold registers keep their strip beside the macros.
+     - trial r11 (``make fast-trial``); the grade's placed timing and
+       sign-off ``slack`` of ``mvp_fast.toml``; assertions ``a_four_cycles``,
+       ``a_write_target``, ``a_unavailable_zero`` and ``a_hold_zero``
+   * - G2
+     - Scaled port budgets (400, 450, 510 and 1000 ps) would relax the
+       requirements, and ``m_axi_awready`` was thought to fail under either.
+     - high
+     - The limits keep 470, 530, 600 and 1175 ps. The trial showed
+       ``m_axi_awready`` at +70 ps and ``m_axi_wready`` at -168.9 ps, so the W
+       data register is clock gated on its load and the port reaches one gate
+       enable; the port registers stand in strips along their pins.
+     - sign-off ``sdc`` and ``slack`` of ``mvp_fast.toml`` on the ``m_axi_``
+       ports; bench runs ``axi_drain`` and ``backpressure``
+   * - G3
+     - The starting utilization was dropped as a target, though release 1.1
+       started at 51.93% before the range check, the partner rules, a new
+       pipeline stage and upsizing at 1 GHz.
+     - medium
+     - 52% stays a target of the grade, measured in the fixed outline, with
+       any excess listed.
+     - ``make fast-utilization`` on the grade's floorplan (and its bad case)
+   * - G4
+     - The plan said no multicycle path, but the five AXI4-Lite handshake
+       outputs, gated by the ``clk`` register ``lite_live``, need two cycles;
+       single-cycle timing fails them by about 130 ps.
+     - medium
+     - The grade carries the 850 MHz exception with its reason and assertion,
+       and adds none.
+     - sign-off ``exceptions`` and ``sdc`` of ``mvp_fast.toml``; assertion
+       ``a_live_at_lite_edge`` in every bench run
+   * - G5
+     - The plan tapped the handshake reset from the synchronizer's first
+       stage, which breaks the synchronizer's structure.
+     - medium
+     - The design taps the synchronizer's output, with three edges in flight,
+       as in release 1.1.
+     - sign-off ``crossings`` of ``mvp_fast.toml``; bench runs ``core_reset``
+       and ``lite_reset``

@@ -319,6 +319,60 @@ reserved before and no old code changed. The cycles per PU above are the same
 for both images to the second decimal (the workload's PUs are square, where
 the new codes give the old ones).
 
+Release 1.2: the 1 GHz grade
+----------------------------
+
+The 1 GHz grade ``mvp_fast`` takes the same slot as the metal ECO layout: the
+same outline, ports, pin placement and pin order, the same SRAMs, and the same
+behaviour at every port, cycle by cycle. Its RTL holds the range check and the
+partner rules, so it needs the release 1.1 program image. For the SoC the
+differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Metal ECO layout
+     - 1 GHz grade
+   * - ``clk``, ``clk_lite``
+     - 850 MHz, 425 MHz
+     - 1 GHz, 500 MHz
+   * - external delays on ``ed_``, ``mc_``, ``m_axi_``, ``s_axil_``
+     - 470, 530, 600 and 1175 ps
+     - the same
+   * - ``SCALE`` latency
+     - 5 + max(k, 1) cycles
+     - 6 + max(k, 1) cycles, held by the scoreboard
+   * - cycles per PU, HEVC merge row (workload)
+     - 29.93
+     - 31.02
+   * - cycles per PU, row with half AMVP PUs
+     - 41.58
+     - 45.50
+   * - cycles per PU, HEVC merge / AMVP
+     - 28.59 / 54.48
+     - 29.73 / 57.59
+   * - cycles per PU, AVC spatial / temporal
+     - 56.82 / 59.11
+     - 57.06 / 59.67
+   * - cycles per PU, AV1
+     - 63.73
+     - 67.52
+   * - power on the workload
+     - 88.7 mW
+     - 104.3 mW (leakage 2.3 mW at TT)
+   * - static IR drop, VDD / VSS
+     - 1.77% / 1.69%
+     - 2.08% / 1.99%
+
+The cycles per PU are from the sign-off command's bench. The programs that
+chain several scalings (HEVC AMVP, AV1) take about three cycles more per PU;
+at 1 GHz every program is still faster in time than at 850 MHz. The grade's
+layout carries the same spare pool as release 1.1, placed anew on its own
+cells. ``make fast-handoff`` (and ``make handoff``) write its views into
+``build/handoff_fast``, with the same files as the metal ECO's and SDCs at
+1 GHz.
+
 Hand-off views
 --------------
 

@@ -24,6 +24,12 @@ resets). Every input is captured by a register and every output comes from one,
 except the five AXI4-Lite handshake outputs, which are ANDed with the ``clk``
 register ``lite_live``.
 
+The block comes in two speed grades with the same ports, pins and behaviour:
+the 850 MHz design and the 1 GHz grade ``mvp_fast``. Only the clock rates
+differ at the ports. Every transfer, reset sequence and register access takes
+the same number of ``clk`` cycles in both, and the external delays that the
+SoC allows on each interface are the same figures in picoseconds.
+
 .. list-table::
    :header-rows: 1
 
@@ -34,7 +40,7 @@ register ``lite_live``.
    * - ``clk``
      - in
      - 1
-     - Core clock, 850 MHz (1176 ps)
+     - Core clock, 850 MHz (1176 ps), or 1 GHz (1000 ps) in the 1 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -359,7 +365,8 @@ Clocks and resets
 ``clk_lite`` is ``clk`` gated by a clock-gate cell whose enable toggles every
 ``clk`` cycle, so it is synchronous to ``clk`` and every path between the two
 clocks is a single-cycle path. ``lite_phase`` is high in the ``clk`` cycle that
-ends with a ``clk_lite`` rising edge, so the SoC can align its own 425 MHz side.
+ends with a ``clk_lite`` rising edge, so the SoC can align its own 425 MHz side
+(500 MHz in the 1 GHz grade).
 
 Both resets are synchronized on ``clk`` by two flip-flops. Every flip-flop has a
 synchronous reset or none. The handshake registers of each port take their reset
@@ -505,7 +512,8 @@ Units, latencies and busy times:
      - B
      - 5 + max(k, 1)
      - until written
-     - one lane a cycle: ``k`` is the number of lanes that the mode applies to
+     - one lane a cycle: ``k`` is the number of lanes that the mode applies to;
+       6 + max(k, 1) in the 1 GHz grade
    * - ``MVDADD``
      - B
      - 1
@@ -900,7 +908,8 @@ leaves the store, and the lane that names it is all zeros, like any other
 unavailable lane. The check covers both halves and both collocated reads of a
 ``GATHER``, ``COL_BR`` and ``COL_CTR``. The stored entry itself is not changed,
 so every later read of it is checked again. ``GATHER`` keeps its latency of 4
-cycles and its busy time of 2.
+cycles and its busy time of 2. The 1 GHz grade has the check in its RTL and
+gives the same results.
 
 The programs see the result through the lane's ``avail`` bit only:
 

@@ -635,6 +635,270 @@ there costs the path more than the slew saves. The final logic uses 79 spares
 setup by 36.2 ps at SS and hold by 110.5 ps at FF, with 316.8 ps of slew at
 worst.
 
+The 1 GHz speed grade
+---------------------
+
+The 1 GHz grade ``mvp_fast`` takes the slot of the 850 MHz design in an SoC
+whose cores run at 1 GHz: the same outline, ports, pin placement and pin order,
+the same 16 SRAMs and eight lanes, and the function of release 1.1 with the
+range check and the partner rules in its RTL. It is a level of its own
+(``signoff/mvp_fast.toml``), and the four 850 MHz layouts stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz
+     - 1 GHz grade
+   * - ``clk`` in functional mode
+     - 1176 ps
+     - 1000 ps
+   * - ``clk_lite``
+     - 2353 ps
+     - 2000 ps
+   * - ``clk`` in shift mode
+     - 5000 ps
+     - 5000 ps
+   * - uncertainty, OCV, corners
+     - 35 ps setup, 8 ps hold, 5%, SS and FF
+     - the same
+   * - external delay of ``ed_``, ``mc_``, ``m_axi_``, ``s_axil_``
+     - 470, 530, 600 and 1175 ps
+     - the same
+   * - macro power for IR, 256x128 and 256x64 / 256x32 and 128x64
+     - 3.0 / 1.8 mW
+     - 3.53 / 2.12 mW
+   * - die, starting utilization
+     - 47,730 um2, 52%
+     - the same
+   * - insertion delay, skew, port-register window
+     - 350 / 420 ps, 80 ps, 50 ps
+     - the same
+   * - SLVT share, IR drop, cycles per PU at eight lanes
+     - 35%, 3%, 40
+     - the same
+
+The external delays are the requirements' figures in picoseconds, since the
+SoC's side has not been given anew, so every port path keeps 176 ps less of
+the cycle. Macro power scales with the read rate.
+
+Budgets
+~~~~~~~
+
+At 1000 ps a register-to-register path keeps about 860 ps after the launch
+flop, its setup, 35 ps of uncertainty and the OCV on the clock paths: about 30
+RVT cells at SS. An SRAM read keeps about 620 ps for logic and wire after the
+macro's derated 240 ps clock-to-output. The branch from the compare-operand
+register to the microcode address pins keeps about 640 ps, since the macro's
+derated 55 ps of setup and its clock latency come off as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Left for the block (ps)
+   * - ``ed_``
+     - ``clk``
+     - 470
+     - 495
+   * - ``mc_``
+     - ``clk``
+     - 530
+     - 435
+   * - ``m_axi_``
+     - ``clk``
+     - 600
+     - 365
+   * - ``s_axil_``
+     - ``clk_lite``
+     - 1175
+     - 790
+
+On ``m_axi_`` the 365 ps hold a flop's clock-to-output (about 110 ps for an x1
+flop at SS) and a buffer, which leaves about 200 um of buffered wire. A port
+register that placement leaves beside its logic, up to 200 um from its pin,
+therefore misses before any repair, so the grade keeps its port registers in
+strips along their pins (see Floorplan of the grade below).
+
+Trial
+~~~~~
+
+The release 1.1 RTL, unchanged, placed at 1 GHz in the grade's floorplan (run
+r11), missed by 168.9 ps with TNS -3,030 ps on 110 endpoints, every one of them
+under 176 ps at 850 MHz as well. The SRAM reads kept over 640 ps. The same RTL
+carried on through the tree and routing met setup in the flow (+10.9 ps) and in
+sign-off's timing (+12.0 ps at SS, run r12), so the misses at placement were
+deep cones and long port wires that the repair after the tree hides at a cost
+in buffers. Each RTL change below answers one group of the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial group (placed, SS)
+     - Change
+     - Latency
+   * - scaling product, 28 cells, -69.9 ps; its first stage -82.1 ps
+     - the product tb * tx gets a stage of its own: stage 2 multiplies three
+       5-bit parts, stage 3 adds them; stage 1 ends at td, and the round-up bit
+       of the MV products is registered a stage earlier
+     - ``SCALE`` 6 + max(k, 1), one more cycle, held by the unit's busy bit
+   * - decode after the microcode capture register, 18 cells, -41.3 ps
+     - the branch operand fields are registered a cycle early from the next
+       decode word or the macro output, where the SRAM read has 640 ps free
+     - none
+   * - branch to the microcode address pins, -16.2 ps
+     - both outcomes are decided from registers and the compare selects
+       between them at the address multiplexer
+     - none, three cycles kept
+   * - list unit's lane placement into the vector registers, 38 to 40 cells,
+       -10.9 ps
+     - PRUNE's weight sum masks each dropped weight and adds them in one tree;
+       the match register keeps only the 28 pairs that can match
+     - none
+   * - gather's availability stage, 19 cells, -4.0 ps
+     - the bank of every above-row code is found beside the code decode
+     - none
+   * - gather's collocated stage with the range check, +1.4 ps
+     - the check moves ahead of the capture registers into the SRAM read
+       cycle, and an unavailable unit is captured as zeros
+     - none, four cycles kept
+   * - ``m_axi_wready`` to the W data register, 15 cells, -168.9 ps
+     - the W data register is clock gated on its load, so WREADY reaches one
+       gate enable and a few control flops
+     - none
+   * - ``m_axi_araddr`` and ``m_axi_wdata`` outputs, -82.2 ps
+     - ARVALID and ARADDR come from copies that drive only the AR pins; the W
+       data register drives only its pins
+     - none
+   * - memory port's request address, 31 cells, -15.1 ps
+     - the sum is split at bit 12, the upper half added with and without the
+       carry
+     - none
+   * - AXI4-Lite read multiplexer, 17 cells, -13.7 ps (first placement)
+     - the low address bits pick one of sixteen words and the high bits gate
+       the result
+     - none
+
+The plan's split of the lane placement across the list unit's stage register
+was tried three ways and left the first cycle at -44.5, +1.2 and -3.0 ps, since
+the cone was the weight sum and not the count. ``m_axi_awready`` passed the
+trial with 70 ps and keeps its logic. SCALE's extra cycle raises the cycles per
+PU of the programs that chain several scalings (HEVC AMVP and AV1 by about 3);
+every program and every port keeps its results, and the bench of release 1.1
+passes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench run
+     - 850 MHz RTL
+     - 1 GHz grade
+   * - workload (HEVC merge row), cycles per PU
+     - 29.93
+     - 31.02
+   * - half AMVP row, cycles per PU
+     - 41.58
+     - 45.50
+   * - HEVC merge / AMVP
+     - 28.59 / 54.48
+     - 29.73 / 57.59
+   * - AVC spatial / temporal
+     - 56.82 / 59.11
+     - 57.06 / 59.67
+   * - AV1
+     - 63.73
+     - 67.52
+
+The figures are from the sign-off command's two-state bench; per-program
+figures count a run's cycles over its PUs.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, pins and macro placement are those of the 850 MHz design: no
+trial group ends at a macro whose move would help, since every SRAM read kept
+over 640 ps. The ECO area is no longer reserved. The collocated capture and hold
+registers keep their region, now a strip of eleven rows (3 um) along the top of
+the collocated store, at about half density. With the grade's RTL the floorplan
+starts at 51.44% of the core.
+
+Every register that takes an input pin, or drives an output pin through at
+most an inverter, goes into a region along the run of pins that it serves
+(``flow/fast/port_registers.tcl``): 476 registers in four strips, on the west
+edge, the two south runs of the AXI4 manager and the east edge, each deep
+enough for half density. Their logic stays free, so a port path's long wire
+moves into the register-to-register path behind it, which has 860 ps. Before
+the strips, the W channel's and ARADDR's registers stood beside their data
+sources, 150 to 200 um from their pins, and their port paths moved by up to
+75 ps from one placement to the next.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The tree is built as at 850 MHz (``flow/fast/cts.tcl`` is that stage with one
+change). Every SRAM input needs 55 ps of derated hold at FF. With the SRAM
+clock pins at the registers' mean arrival, as at 850 MHz, they arrived 1 to
+28 ps after the registers that drive their inputs, and the hold repair put 611
+cells on 521 SRAM pins, 566 uW of the 873 uW that all 2,369 hold cells drew.
+The grade aims each SRAM's clock buffer 15 ps ahead of the registers' mean
+instead, among the eight nearest ungated tree nets, which brought the SRAM
+class to 327 cells and the total to 2,137. Aiming 30 ps ahead gave 1,157 hold
+cells, but the early macros and the scratch register file, which no near tree
+net could bring ahead, spread the tree to 78 ps of skew and 350.0 ps of
+insertion, at both limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Hold cells
+     - Area (um2)
+     - Power (uW)
+     - Cause
+   * - functional D, launched behind another clock gate
+     - 1,354
+     - 79.5
+     - 277.5
+     - 918 at the configuration copy ``u_seq/cfg``, launched on ``clk_lite``
+       and captured behind the copy's clock gate, whose branch arrives up to
+       30 ps later at FF; most of the rest at the lane registers of the
+       arithmetic and list units
+   * - functional D, launched by no flop
+     - 261
+     - 19.6
+     - 12.6
+     - input ports (minimum delay 0 at the mean arrival) and SRAM outputs
+   * - SRAM macro pins
+     - 327
+     - 21.9
+     - 435.5
+     - SRAMs whose nearest tree nets arrive late (the scratch register files)
+   * - scan inputs, other classes
+     - 195
+     - 11.4
+     - 58.0
+     - chain links between leaves
+   * - total
+     - 2,137
+     - 132.4
+     - 783.5
+     - against 2,171 in release 1.1
+
+The configuration copy is the largest class and its cause is not fixed: it
+would need the copy's gated branch balanced against the ``clk_lite`` leaves.
+
+Exceptions
+~~~~~~~~~~
+
+The grade carries the 850 MHz exceptions and adds none. The five AXI4-Lite
+handshake outputs, gated by the ``clk`` register ``lite_live``, have a two-cycle
+setup path from it, since ``lite_live`` changes only at a ``clk`` edge that is
+also a ``clk_lite`` edge (assertion ``a_live_at_lite_edge``). Single-cycle
+timing would fail them by about 130 ps at either clock. Both resets are bounded
+only on their wire to the first synchronizer stage.
+
 Known deviations
 ----------------
 

@@ -129,3 +129,23 @@ each run stands beside this table.
      - not run
      - not run
      - 14,723 (floorplan)
+   * - ``r12_release11_fast``
+     - working tree after d64cbaf, release 1.1 RTL with the grade's flow
+     - GDS with the spare pool, sign-off timing groups
+     - 104,666
+     - +12.0 (sign-off, SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 16,439
+   * - ``r13_fast_signoff``
+     - ae0858b, the 1 GHz grade
+     - GDS with the spare pool, recorded sign-off, own checks
+     - 102,079
+     - +44.1 (sign-off, SS)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 16,286

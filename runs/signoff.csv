@@ -45,6 +45,29 @@ mvp_eco,setup_slack_ns,0.028509
 mvp_eco,synth_cells,84184
 mvp_eco,timed_endpoints,83242
 mvp_eco,wire_length_um,1.34897e+06
+mvp_fast,bench_cycles_per_pu,31.02
+mvp_fast,bench_cycles_per_pu_av1,67.52
+mvp_fast,bench_cycles_per_pu_avc_spatial,57.06
+mvp_fast,bench_cycles_per_pu_avc_temporal,59.67
+mvp_fast,bench_cycles_per_pu_hevc_amvp,57.59
+mvp_fast,bench_cycles_per_pu_hevc_merge,29.73
+mvp_fast,bench_lanes,8
+mvp_fast,bench_mixed_cycles_per_pu,45.5
+mvp_fast,cell_area_um2,16285.9
+mvp_fast,core_area_um2,46770.7
+mvp_fast,cycles_per_pu_at_8_lanes,31.02
+mvp_fast,die_area_um2,47728.9
+mvp_fast,excepted_endpoints,18
+mvp_fast,exceptions,8
+mvp_fast,hold_slack_ns,0.00888
+mvp_fast,max_delays_ns,2.4
+mvp_fast,multicycles,3
+mvp_fast,period_ns,1
+mvp_fast,power_mw,104.342
+mvp_fast,setup_slack_ns,0.044124
+mvp_fast,synth_cells,81371
+mvp_fast,timed_endpoints,83452
+mvp_fast,wire_length_um,1.38874e+06
 mvp_metal,bench_cycles_per_pu,29.93
 mvp_metal,bench_cycles_per_pu_av1,63.73
 mvp_metal,bench_cycles_per_pu_avc_spatial,56.82

@@ -8,7 +8,9 @@ candidates, and sends the final motion vectors to motion compensation. It is
 built flat in ASAP7 at 850 MHz, with about 85,000 standard cells and 16 SRAM
 macros, and went through one ECO after sign-off: a range check on collocated
 MVs. Release 1.1 adds a pool of spare gates in the base layers and one fix made
-on them in metal only: HEVC's same-CU partner rules.
+on them in metal only: HEVC's same-CU partner rules. Release 1.2 adds a 1 GHz
+speed grade, `mvp_fast`, for the same slot: the function of release 1.1 with
+its own RTL changes, layout and sign-off.
 
 ![Metal ECO layout: cells coloured by unit, the spare pool in white, the spares that the fix uses in green](runs/r09_metal_units.png)
 
@@ -26,36 +28,44 @@ the frozen design, the ECO, the spare base and the metal ECO
 `signoff/mvp_metal.toml`), with the project's own checks passing on each. CI
 on a clean clone of dc2e26e passed (22 passed, 0 failed).
 
+**Release 1.2 is not yet named.** Its 1 GHz grade is built and signed off: the
+recorded sign-off run of `signoff/mvp_fast.toml` on the layout of commit
+ae0858b gave SIGNOFF PASS, 29 passed (run r13), with the project's own checks
+passing. The recorded `make signoff` of all five layouts from a clean checkout,
+which names the release, has not been run yet.
+
 ## Targets and results
 
 Figures name the run (records in `runs/`) that made them: run r06 is commit
-e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e. The
+e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e, runs r11 to r13 are commits d64cbaf to ae0858b. The
 frozen design is the RTL of commit 8dbe52b on the flow of commit e2a4854; the
 ECO is that layout with the patches of `eco/`; the spare base is the ECO layout
 with the spare pool; the metal ECO is the spare base with the partner rules of
-`eco/metal/` made on its spares.
+`eco/metal/` made on its spares. The 1 GHz grade is the RTL with the patches of
+`fast/` on its own layout in the same outline, judged against its own limits at
+1000 ps (`signoff/mvp_fast.limits.toml`).
 
-| Target | Specification | Frozen design | ECO | Spare base | Metal ECO |
-|---|---|---|---|---|---|
-| Clock, setup | 850 MHz, 1176 ps at SS, 0.63 V, 100 C, 5% OCV | +28.5 ps at SS (r06, e2a4854; the same in r08, a181d93, and r10, dc2e26e) | +28.5 ps at SS, the changed paths more (+19.4 ps in the flow's own timing) (r08, a181d93; r10) | +28.5 ps at SS (r09; r10, dc2e26e) | +28.5 ps at SS (r10, dc2e26e); the changed paths +36.2 ps in the flow's timing (r09, r10) |
-| Hold | at SS and FF, 8 ps uncertainty | +8.9 ps at FF, +25.3 ps at SS (r06) | +8.9 ps at FF, +26.0 ps at SS (r08) | +8.9 ps at FF, +26.0 ps at SS (r09, r10) | +8.9 ps at FF, +26.0 ps at SS (r10) |
-| Size | about 50,000 cells (ceiling 100,000) | 84,812 after synthesis, 103,777 placed with scan, tree, repair and hold cells (r06) | 84,184 after synthesis, 103,959 placed (182 added, r07) | 105,660 placed: 1,386 spare gates and 315 ties added (r09) | 84,085 after synthesis of the patched RTL (84,069 by sign-off's count), 105,660 placed, none added (r09, r10) |
-| Macros | 16 SRAMs | 16 | 16 | 16 | 16 |
-| Outline | die at most 47,730 um2, about 1.5:1 | 267.03 x 178.74 um, 47,729 um2 (r06) | unchanged, pins and placement kept (frozen check, r08) | unchanged, pins and placement kept (frozen check, r09) | unchanged, pins, base layers and M8 and M9 kept (frozen check, r09) |
-| Starting utilization | 52% | 51.93%, 55.9% after routing (r06) | 56.0% after the ECO (r07) | 56.3% (r09) | 56.3% (r09) |
-| SLVT share | at most 35% of cells | 8.6% routed (r06) | 8.9% (r07) | 9.2% (r09) | 9.2% (r09) |
-| Throughput | at most 40 cycles per PU at 8 lanes | 29.93 on a CTU row of 8x8 merge PUs (r06) | 29.93, unchanged (r08) | 29.93 (r09) | 29.93, every program unchanged (r09) |
-| Insertion delay | 350 ps on clk, 420 ps on clk_lite | 296.9 ps on clk, 274.5 ps on clk_lite, SS (r06) | 296.8 ps and 274.5 ps (r07) | 296.8 ps and 274.5 ps (r09) | 297.1 ps and 274.7 ps (r09) |
-| Skew | 80 ps | 40.6 ps on clk, 11.1 ps on clk_lite, SS (r06) | 40.6 ps and 11.1 ps (r07) | 40.6 ps and 11.1 ps (r09) | 40.6 ps and 11.1 ps (r09) |
-| Port registers | within 50 ps of their mean | 16.7 ps, SS (r06) | 16.7 ps (r07) | 16.7 ps (r09) | 16.6 ps (r09) |
-| Static IR drop | 3% per rail | 1.77% VDD, 1.69% VSS (r06) | 1.77% VDD, 1.69% VSS (r08) | 1.77% VDD, 1.69% VSS (r09, r10) | 1.77% VDD, 1.69% VSS (r10) |
-| Routing and DRC | no overflow, no DRC marker | 0 overflow, 0 router violations (r06) | 0 markers after the ECO's incremental route (r07), routing and drc pass (r08) | 0 markers after the tie nets' route, routing and drc pass (r09) | 0 markers after the incremental route (r09), routing and drc pass (r10) |
-| ECO margin | 100 ps on the collocated read path, ECO area at most 60% | 176.1 ps, 6.0% (r06) | +19.4 ps left on the changed paths (r07) | 62 clusters, no cell more than 21.9 um from one (r09) | +36.2 ps setup at SS, +110.5 ps hold at FF on the changed paths, slew 316.8 ps at worst (r09, r10); 318.3 ps in sign-off (limit 320, r10) |
-| Hold cells | none given | 2,171 (9,235 in r05) | 2,171 (r07) | 2,171 (r09) | 2,171 (r09) |
-| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) | 99.94% and 99.86% (r09, r10) | 99.94% and 99.86% (r10) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) | 30 of 30, 19 of 20 (the same survivor, r09, r10) | 30 of 30, 19 of 20 (the same survivor, r10) |
-| Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) | EQUIVALENT to the ECO's RTL (r09) | EQUIVALENT to the RTL with the partner rules (r09) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e) | SIGNOFF PASS, recorded (r10, dc2e26e) |
+| Target | Specification | Frozen design | ECO | Spare base | Metal ECO | 1 GHz grade |
+|---|---|---|---|---|---|---|
+| Clock, setup | 850 MHz, 1176 ps at SS, 0.63 V, 100 C, 5% OCV | +28.5 ps at SS (r06, e2a4854; the same in r08, a181d93, and r10, dc2e26e) | +28.5 ps at SS, the changed paths more (+19.4 ps in the flow's own timing) (r08, a181d93; r10) | +28.5 ps at SS (r09; r10, dc2e26e) | +28.5 ps at SS (r10, dc2e26e); the changed paths +36.2 ps in the flow's timing (r09, r10) | +44.1 ps at SS at 1000 ps (r13); placed +2.4 ps with ideal clocks (r11 trial: -168.9 ps) |
+| Hold | at SS and FF, 8 ps uncertainty | +8.9 ps at FF, +25.3 ps at SS (r06) | +8.9 ps at FF, +26.0 ps at SS (r08) | +8.9 ps at FF, +26.0 ps at SS (r09, r10) | +8.9 ps at FF, +26.0 ps at SS (r10) | +8.9 ps at FF, +24.5 ps at SS (r13) |
+| Size | about 50,000 cells (ceiling 100,000) | 84,812 after synthesis, 103,777 placed with scan, tree, repair and hold cells (r06) | 84,184 after synthesis, 103,959 placed (182 added, r07) | 105,660 placed: 1,386 spare gates and 315 ties added (r09) | 84,085 after synthesis of the patched RTL (84,069 by sign-off's count), 105,660 placed, none added (r09, r10) | 81,371 after synthesis, 102,079 placed with 1,408 spare gates and 320 ties (r13) |
+| Macros | 16 SRAMs | 16 | 16 | 16 | 16 | 16 (r13) |
+| Outline | die at most 47,730 um2, about 1.5:1 | 267.03 x 178.74 um, 47,729 um2 (r06) | unchanged, pins and placement kept (frozen check, r08) | unchanged, pins and placement kept (frozen check, r09) | unchanged, pins, base layers and M8 and M9 kept (frozen check, r09) | the frozen outline, ports, pins and pin order (frozen check, r13) |
+| Starting utilization | 52% | 51.93%, 55.9% after routing (r06) | 56.0% after the ECO (r07) | 56.3% (r09) | 56.3% (r09) | 51.44%, 55.8% after routing (r13) |
+| SLVT share | at most 35% of cells | 8.6% routed (r06) | 8.9% (r07) | 9.2% (r09) | 9.2% (r09) | 8.9% (r13) |
+| Throughput | at most 40 cycles per PU at 8 lanes | 29.93 on a CTU row of 8x8 merge PUs (r06) | 29.93, unchanged (r08) | 29.93 (r09) | 29.93, every program unchanged (r09) | 31.02 (45.50 with half AMVP PUs, r13) |
+| Insertion delay | 350 ps on clk, 420 ps on clk_lite | 296.9 ps on clk, 274.5 ps on clk_lite, SS (r06) | 296.8 ps and 274.5 ps (r07) | 296.8 ps and 274.5 ps (r09) | 297.1 ps and 274.7 ps (r09) | 344.1 ps on clk, 315.7 ps on clk_lite, SS (r13) |
+| Skew | 80 ps | 40.6 ps on clk, 11.1 ps on clk_lite, SS (r06) | 40.6 ps and 11.1 ps (r07) | 40.6 ps and 11.1 ps (r09) | 40.6 ps and 11.1 ps (r09) | 54.8 ps on clk, 9.9 ps on clk_lite, SS (r13) |
+| Port registers | within 50 ps of their mean | 16.7 ps, SS (r06) | 16.7 ps (r07) | 16.7 ps (r09) | 16.6 ps (r09) | 11.6 ps, SS (r13) |
+| Static IR drop | 3% per rail | 1.77% VDD, 1.69% VSS (r06) | 1.77% VDD, 1.69% VSS (r08) | 1.77% VDD, 1.69% VSS (r09, r10) | 1.77% VDD, 1.69% VSS (r10) | 2.08% VDD, 1.99% VSS at 1 GHz macro power (r13) |
+| Routing and DRC | no overflow, no DRC marker | 0 overflow, 0 router violations (r06) | 0 markers after the ECO's incremental route (r07), routing and drc pass (r08) | 0 markers after the tie nets' route, routing and drc pass (r09) | 0 markers after the incremental route (r09), routing and drc pass (r10) | 0 overflow, 0 markers, routing and drc pass (r13) |
+| ECO margin | 100 ps on the collocated read path, ECO area at most 60% | 176.1 ps, 6.0% (r06) | +19.4 ps left on the changed paths (r07) | 62 clusters, no cell more than 21.9 um from one (r09) | +36.2 ps setup at SS, +110.5 ps hold at FF on the changed paths, slew 316.8 ps at worst (r09, r10); 318.3 ps in sign-off (limit 320, r10) | not a target of the grade; the spare pool as in release 1.1 (r13) |
+| Hold cells | none given | 2,171 (9,235 in r05) | 2,171 (r07) | 2,171 (r09) | 2,171 (r09) | 2,137, 132.4 um2, 783.5 uW (r13) |
+| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) | 99.94% and 99.86% (r09, r10) | 99.94% and 99.86% (r10) | 99.94% and 99.86% (r13) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) | 30 of 30, 19 of 20 (the same survivor, r09, r10) | 30 of 30, 19 of 20 (the same survivor, r10) | 29 of 30, 19 of 20 (r13) |
+| Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) | EQUIVALENT to the ECO's RTL (r09) | EQUIVALENT to the RTL with the partner rules (r09) | placed and final netlists EQUIVALENT to the grade's RTL (r13) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e) | SIGNOFF PASS, recorded (r10, dc2e26e) | SIGNOFF PASS, recorded (r13, ae0858b) |
 
 ## Closed and open
 
@@ -72,7 +82,16 @@ trace of the scan chains stopped at a clock-cell inverter that repair had put
 on a chain link. Commit 5e7a31e fixes the checker and changes nothing that
 `make signoff` builds or judges; CI passes from there on (run r08).
 
-Open: nothing that a limit or the pending list holds.
+Release 1.2, so far: the 1 GHz grade `mvp_fast` signed off (recorded run r13,
+SIGNOFF PASS, 29 passed) with its own checks passing, its placed and final
+netlists EQUIVALENT to its RTL, and its hand-off views built by `make
+fast-handoff` into `build/handoff_fast` (mean clock arrival 314.8 ps at SS and
+211.4 ps at FF). `signoff lock` passes with the release's locked files.
+
+Open: the recorded `make signoff` of all five layouts from a clean checkout
+that names release 1.2 (about four and a half hours) has not been run, so
+release 1.2 is not named yet. Nothing that a limit or the pending list holds is
+open.
 
 Weaknesses, listed rather than missed:
 
@@ -106,6 +125,27 @@ Weaknesses, listed rather than missed:
 - Gate-level simulation runs only in the sign-off command's two-state
   simulator; the four-state simulator runs the bench on the RTL (in CI and in
   `make signoff`).
+- 1 GHz grade: 918 of its 2,137 hold cells sit at the configuration copy
+  `u_seq/cfg`, launched on `clk_lite` and captured behind the copy's clock
+  gate, whose branch arrives up to 30 ps later at FF. That cause is not fixed.
+  Aiming the SRAM clocks 15 ps ahead of the registers took the SRAM class from
+  611 to 327 cells; a 30 ps aim took the total to 1,157 but put insertion and
+  skew at their limits (r13).
+- 1 GHz grade: clk insertion is 344.1 ps against 350 at SS in the project's
+  own clock check (the scratch register file's clock pin is the last sink), a
+  margin of 5.9 ps (r13).
+- 1 GHz grade: the scaling unit's second stage and the list unit's select
+  path moved by up to 40 ps between placements of the same RTL. The port
+  registers' strips took the port paths out of that noise.
+- 1 GHz grade: a mutant that inverts the z-order comparison of the left column
+  in the gather's code availability (`mvp_gather_address.sv`) survives the
+  release 1.1 bench, which is locked and takes no new case in this release
+  (r13; 29 of 30 caught).
+- 1 GHz grade: the list unit's 28-bit match register numbers the pairs of
+  eight lanes; the grade is built with LANES = 8 only.
+- 1 GHz grade: `SCALE` takes one more cycle, so HEVC AMVP and AV1 take about
+  three cycles more per PU than at 850 MHz (57.59 and 67.52, r13); every
+  program is still faster in time.
 
 ## RTL freeze, the ECO and release 1.1
 
@@ -125,6 +165,21 @@ the spare base in metal only (`flow/metal.tcl`). `signoff/mvp_spare.toml`
 freezes the ECO layout's placement, and `signoff/mvp_metal.toml` freezes the
 spare base's base layers and its M8 and M9 power grid.
 
+## The 1 GHz grade
+
+The grade leaves the 850 MHz RTL, patches, constraints, scripts and
+configurations as they are, so that `make` rebuilds the four released layouts
+to the same final DEFs. Its RTL changes are patches in `fast/`, applied after
+those of `eco/` and `eco/metal/` to a copy of its own (`make fast-src`, in
+`build/fast/src`). Its layout runs the stage scripts of `flow/` through
+`flow/fast/stage.tcl` with `flow/fast/settings.tcl` and
+`constraints/fast/mvp_func.sdc`, plus two stages of its own: the port-register
+strips (`flow/fast/port_registers.tcl`) and the clock tree with the SRAM clocks
+ahead of the registers (`flow/fast/cts.tcl`). `make fast-trial` builds the
+trial of the release 1.1 RTL at 1 GHz (run r11). `signoff/mvp_fast.toml`
+includes the locked `signoff/mvp_fast.limits.toml` and keeps ports, pins, pin
+order and outline against the frozen layout.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -133,12 +188,13 @@ spare base's base layers and its M8 and M9 power grid.
 | `model/` | reference model used by the testbench |
 | `tb/` | self-checking top-level testbench |
 | `ucode/` | microprograms, their assembler and the generated image |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes; `constraints/fast/` the 1 GHz grade's functional SDC |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, ECO, spare, metal ECO and hand-off stages (OpenROAD Tcl) |
 | `eco/` | the ECO's patches and make rules; `eco/metal/` those of the partner rules, the spare base and the metal ECO |
+| `fast/` | the 1 GHz grade's RTL patches, make rules and the trial's named paths; `flow/fast/` its settings and stages |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of the frozen design, the ECO, the spare base and the metal ECO, the locked limits, the IR feed points and the open items |
+| `signoff/` | sign-off configurations of the frozen design, the ECO, the spare base, the metal ECO and the 1 GHz grade, the locked limits, the IR feed points and the open items |
 | `doc/` | specification (`interface.rst`), plan (`plan.rst`), design review, integration notes |
 | `runs/` | run table and records |
 
@@ -152,8 +208,11 @@ Verilator, KLayout, and the `signoff` command, which is the project's sign-off.
     make eco            # patched copy, its synthesis, the ECO stage and GDS
     make spare          # the spare base on the ECO layout, and its GDS
     make metal          # the partner rules' copy, its synthesis, the metal ECO and GDS
-    make handoff        # hand-off views of the metal ECO layout
-    make signoff        # all four layouts, their sign-off runs and the project's own checks on each
+    make fast           # the 1 GHz grade's copy, its synthesis, layout with the spare pool and GDS
+    make fast-checks    # the project's own checks on the 1 GHz grade
+    make fast-trial     # the release 1.1 RTL placed at 1 GHz, by path group
+    make handoff        # hand-off views of the metal ECO layout and of the 1 GHz grade
+    make signoff        # all five layouts, their sign-off runs and the project's own checks on each
     make ci             # the CI checks
 
 The test command is `bash .ci/run`, which runs `make ci`: the lock, design,
@@ -163,11 +222,15 @@ check on the placed DEF, the floorplan and scan checks, the four-state bench,
 the ECO's and the metal ECO's benches on their patched copies (and their new
 cases failing on the build before them), the design and bench checks of
 `signoff` on both copies, and the project's own checks (scan flush, SLVT share,
-four-state reset), each with a bad input that it must fail on. `make signoff`
-(with `SIGNOFF_ARGS=--record` for a recorded run) rebuilds everything from a
-clean checkout and runs, for the frozen design, the ECO, the spare base and the
-metal ECO in turn, the whole sign-off run and the project's own checks:
-equivalence, scan flush, SLVT share, four-state reset and bench, the ECO margin,
-the slack of the gather's first stage and worst-path reports, the hold-cell
-count, and insertion delay, skew and port-register window on the routed
-database.
+four-state reset), each with a bad input that it must fail on. For the 1 GHz
+grade it adds the lock, design and bench checks of `signoff`, the four-state
+bench, the flow through global placement with the equivalence proof and the
+early sign-off check, and the starting-utilization check and the path-group
+report with their bad inputs. `make signoff` (with `SIGNOFF_ARGS=--record` for
+a recorded run) rebuilds everything from a clean checkout and runs, for the
+frozen design, the ECO, the spare base, the metal ECO and the 1 GHz grade in
+turn, the whole sign-off run and the project's own checks: equivalence, scan
+flush, SLVT share, four-state reset and bench, the ECO margin, the slack of the
+gather's first stage, the starting utilization and worst-path reports, the
+hold-cell count, and insertion delay, skew and port-register window on the
+routed database.
