@@ -83,15 +83,17 @@ FAST_NETLIST := $(FAST_SYNTH_DIR)/mvp_top.v
 .PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-base fast-layout fast-gds fast \
     fast-place-netlist fast-place-equivalence fast-early fast-netlist fast-equivalence
 
-# The copy is made in a folder beside it and then only changed files are written over, so
-# that a check reading the copy in the background never sees it half made.
+# The copy is made in a folder of this run's own beside it, and then only changed files are
+# written over, so that a check reading the copy in the background never sees it half made.
 fast-src:
-	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(FAST_DIR)/next ECO_PATCHES="$(FAST_PATCHES)"
-	@mkdir -p $(FAST_SRC)
-	@rsync -a --checksum --delete $(FAST_DIR)/next/src/ $(FAST_SRC)/
-	@sed 's#$(FAST_DIR)/next/src/#$(FAST_SRC)/#g' $(FAST_DIR)/next/design.json > $(FAST_DIR)/next/design.fast.json
-	@cmp -s $(FAST_DIR)/next/design.fast.json $(FAST_DIR)/design.json || cp $(FAST_DIR)/next/design.fast.json $(FAST_DIR)/design.json
-	@echo "fast-src: $(FAST_SRC) and $(FAST_DIR)/design.json up to date"
+	@mkdir -p $(FAST_DIR); next=$(FAST_DIR)/next-$$$$; \
+	$(MAKE) --no-print-directory eco-src ECO_DIR=$$next ECO_PATCHES="$(FAST_PATCHES)" > $$next.log 2>&1 \
+	    || { cat $$next.log; rm -rf $$next $$next.log; exit 1; }; \
+	mkdir -p $(FAST_SRC) && rsync -a --checksum --delete $$next/src/ $(FAST_SRC)/ && \
+	sed "s#$$next/src/#$(FAST_SRC)/#g" $$next/design.json > $$next/design.fast.json && \
+	{ cmp -s $$next/design.fast.json $(FAST_DIR)/design.json || mv $$next/design.fast.json $(FAST_DIR)/design.json; }; \
+	status=$$?; tail -n 1 $$next.log; rm -rf $$next $$next.log; \
+	[ $$status -eq 0 ] && echo "fast-src: $(FAST_SRC) and $(FAST_DIR)/design.json up to date"
 
 fast-synth: fast-src
 	$(STAGE) $(FAST_SYNTH_DIR)/synth.stamp $(FAST_SYNTH_DIR)/synth.log "$(FAST_NETLIST)" \
