@@ -862,8 +862,8 @@ insertion, at both limits.
      - 79.5
      - 277.5
      - 918 at the configuration copy ``u_seq/cfg``, launched on ``clk_lite``
-       and captured behind the copy's clock gate, whose branch arrives up to
-       30 ps later at FF; most of the rest at the lane registers of the
+       and captured behind the copy's clock gate up to 30 ps after some of its
+       launching leaves at FF; most of the rest at the lane registers of the
        arithmetic and list units
    * - functional D, launched by no flop
      - 261
@@ -886,8 +886,12 @@ insertion, at both limits.
      - 783.5
      - against 2,171 in release 1.1
 
-The configuration copy is the largest class and its cause is not fixed: it
-would need the copy's gated branch balanced against the ``clk_lite`` leaves.
+The configuration copy is the largest class and its cause is not fixed. Its
+branch already arrives within 1.2 ps of the ``clk_lite`` registers' mean at SS
+(no nearer tree net for its gate did better), but each of its paths is a flop
+and an inverter, so the spread between individual leaves, up to 30 ps at FF,
+needs hold cells. Aiming the branch earlier would move that need to the
+copy's outputs.
 
 Exceptions
 ~~~~~~~~~~

@@ -55,7 +55,11 @@ another clock gate (918 of them at the configuration copy ``u_seq/cfg``, launche
 ``clk_lite``), 327 at SRAM pins, 261 at D pins launched by no flop, and 195 others. The
 SRAM class was 611 with the SRAM clocks at the registers' mean; the grade aims them 15 ps
 ahead (``flow/fast/cts.tcl``). A 30 ps aim gave 1,157 hold cells but 350.0 ps of
-insertion and 78 ps of skew, both at their limits, and was not taken.
+insertion and 78 ps of skew, both at their limits, and was not taken. A trial that
+moved the configuration copy's clock gate to the nearest tree net closest to the
+``clk_lite`` registers' mean found it already there (+1.2 ps at SS), so the copy's
+hold cells come from the spread between single leaves on paths of a flop and an
+inverter; it changed nothing and was not kept.
 
 Two mutants survive, both listed: an inverted z-order comparison of the left column in
 the gather's code availability (``mvp_gather_address.sv`` line 127), which the locked

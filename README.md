@@ -91,7 +91,7 @@ fast-handoff` into `build/handoff_fast` (mean clock arrival 314.8 ps at SS and
 Open: the recorded `make signoff` of all five layouts from a clean checkout
 that names release 1.2 (about four and a half hours) has not been run, so
 release 1.2 is not named yet. Nothing that a limit or the pending list holds is
-open.
+open. CI on a clean clone of 4e9c195: 31 passed, 0 failed, in 10.1 minutes.
 
 Weaknesses, listed rather than missed:
 
@@ -127,7 +127,9 @@ Weaknesses, listed rather than missed:
   `make signoff`).
 - 1 GHz grade: 918 of its 2,137 hold cells sit at the configuration copy
   `u_seq/cfg`, launched on `clk_lite` and captured behind the copy's clock
-  gate, whose branch arrives up to 30 ps later at FF. That cause is not fixed.
+  gate. Its branch arrives at the `clk_lite` registers' mean at SS, but each
+  path is a flop and an inverter, so the spread between leaves (up to 30 ps at
+  FF) needs hold cells; that cause is not fixed.
   Aiming the SRAM clocks 15 ps ahead of the registers took the SRAM class from
   611 to 327 cells; a 30 ps aim took the total to 1,157 but put insertion and
   skew at their limits (r13).
