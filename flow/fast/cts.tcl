@@ -1,5 +1,6 @@
 # Clock tree of the 1 GHz grade: the stage of flow/cts.tcl with the SRAM clock pins placed
-# sram_clock_lead ahead of the registers' mean arrival instead of at it
+# sram_clock_lead ahead of the registers' mean arrival instead of at it. It is a copy,
+# since the released layouts' scripts stay as they are.
 source flow/settings.tcl
 set_thread_count $thread_count
 source flow/corners.tcl
