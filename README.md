@@ -140,9 +140,10 @@ Weaknesses, listed rather than missed:
   path moved by up to 40 ps between placements of the same RTL. The port
   registers' strips took the port paths out of that noise.
 - 1 GHz grade: a mutant that inverts the z-order comparison of the left column
-  in the gather's code availability (`mvp_gather_address.sv`) survives the
-  release 1.1 bench, which is locked and takes no new case in this release
-  (r13; 29 of 30 caught).
+  in the gather's code availability (`mvp_gather_address.sv`, a line that the
+  grade does not change from release 1.1) survives the release 1.1 bench,
+  which is locked and takes no new case in this release (r13; 29 of 30
+  caught). Sign-off's draw of mutants on release 1.1 did not include it.
 - 1 GHz grade: the list unit's 28-bit match register numbers the pairs of
   eight lanes; the grade is built with LANES = 8 only.
 - 1 GHz grade: `SCALE` takes one more cycle, so HEVC AMVP and AV1 take about
