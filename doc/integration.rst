@@ -371,7 +371,10 @@ at 1 GHz every program is still faster in time than at 850 MHz. The grade's
 layout carries the same spare pool as release 1.1, placed anew on its own
 cells. ``make fast-handoff`` (and ``make handoff``) write its views into
 ``build/handoff_fast``, with the same files as the metal ECO's and SDCs at
-1 GHz.
+1 GHz. Release 1.2 is commit d00540a: its release run (r14) signed off all five
+layouts and built both sets of views; the grade's SDCs assume mean clock
+arrivals of 314.8 ps on ``clk`` and 310.2 ps on ``clk_lite`` at SS, 211.4 ps and
+208.4 ps at FF.
 
 Hand-off views
 --------------

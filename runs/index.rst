@@ -149,3 +149,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,286
+   * - ``r14_release``
+     - d00540a, ``make signoff`` from a clean checkout
+     - all five layouts to GDS, five recorded sign-off runs
+     - 103,777, 103,959, 105,660, 105,660 and 102,079
+     - +28.5 (sign-off, SS, the four 850 MHz layouts); +44.1 (the 1 GHz grade)
+     - 0
+     - +8.9 (FF, each layout)
+     - 0
+     - 0
+     - 16,327, 16,349, 16,505, 16,505 and 16,286

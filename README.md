@@ -28,16 +28,18 @@ the frozen design, the ECO, the spare base and the metal ECO
 `signoff/mvp_metal.toml`), with the project's own checks passing on each. CI
 on a clean clone of dc2e26e passed (22 passed, 0 failed).
 
-**Release 1.2 is not yet named.** Its 1 GHz grade is built and signed off: the
-recorded sign-off run of `signoff/mvp_fast.toml` on the layout of commit
-ae0858b gave SIGNOFF PASS, 29 passed (run r13), with the project's own checks
-passing. The recorded `make signoff` of all five layouts from a clean checkout,
-which names the release, has not been run yet.
+**Release 1.2 is commit d00540a.** One `make signoff` from a clean checkout of
+it with an empty build folder (run r14, 2 hours 38 minutes) rebuilt all five
+layouts, each identical to its earlier build, and gave SIGNOFF PASS for each:
+the four layouts of release 1.1 and the 1 GHz grade (`signoff/mvp_fast.toml`,
+29 passed), with the project's own checks passing on each. `make handoff`
+then wrote the hand-off views of the metal ECO layout and of the grade. CI on a
+clean clone of d00540a passed (31 passed, 0 failed).
 
 ## Targets and results
 
 Figures name the run (records in `runs/`) that made them: run r06 is commit
-e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e, runs r11 to r13 are commits d64cbaf to ae0858b. The
+e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e, runs r11 to r13 are commits d64cbaf to ae0858b, run r14 is commit d00540a. The
 frozen design is the RTL of commit 8dbe52b on the flow of commit e2a4854; the
 ECO is that layout with the patches of `eco/`; the spare base is the ECO layout
 with the spare pool; the metal ECO is the spare base with the partner rules of
@@ -65,7 +67,7 @@ with the spare pool; the metal ECO is the spare base with the partner rules of
 | Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) | 99.94% and 99.86% (r09, r10) | 99.94% and 99.86% (r10) | 99.94% and 99.86% (r13) |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) | 30 of 30, 19 of 20 (the same survivor, r09, r10) | 30 of 30, 19 of 20 (the same survivor, r10) | 29 of 30, 19 of 20 (r13) |
 | Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) | EQUIVALENT to the ECO's RTL (r09) | EQUIVALENT to the RTL with the partner rules (r09) | placed and final netlists EQUIVALENT to the grade's RTL (r13) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e) | SIGNOFF PASS, recorded (r10, dc2e26e) | SIGNOFF PASS, recorded (r13, ae0858b) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r13, ae0858b; r14, d00540a) |
 
 ## Closed and open
 
@@ -82,16 +84,21 @@ trace of the scan chains stopped at a clock-cell inverter that repair had put
 on a chain link. Commit 5e7a31e fixes the checker and changes nothing that
 `make signoff` builds or judges; CI passes from there on (run r08).
 
-Release 1.2, so far: the 1 GHz grade `mvp_fast` signed off (recorded run r13,
-SIGNOFF PASS, 29 passed) with its own checks passing, its placed and final
-netlists EQUIVALENT to its RTL, and its hand-off views built by `make
-fast-handoff` into `build/handoff_fast` (mean clock arrival 314.8 ps at SS and
-211.4 ps at FF). `signoff lock` passes with the release's locked files.
+Release 1.2: all five layouts signed off in one recorded release run from a
+clean checkout of d00540a (r14), each identical to its earlier build (final
+DEF md5 f1ad5561, 7393653b, 9b82cd3b, e3b11912 and, for the 1 GHz grade,
+00d9c1c4), with the project's own checks passing on each: for the grade its
+final netlist EQUIVALENT to its RTL, the scan flush, SLVT share, four-state
+reset and bench, starting utilization (51.44% against 52%) and the clock
+checks. The grade's recorded figures equal those of r13 (setup +44.1 ps at
+SS, hold +8.9 ps at FF, 104.3 mW, 31.02 cycles per PU). `make handoff` writes
+the grade's views into `build/handoff_fast` (mean clock arrival 314.8 ps at SS
+and 211.4 ps at FF) beside the metal ECO's. `signoff lock` passes with the
+release's locked files, and `signoff/pending` is empty. CI on a clean clone of
+d00540a: 31 passed, 0 failed, in 8.8 minutes.
 
-Open: the recorded `make signoff` of all five layouts from a clean checkout
-that names release 1.2 (about four and a half hours) has not been run, so
-release 1.2 is not named yet. Nothing that a limit or the pending list holds is
-open. CI on a clean clone of 4e9c195: 31 passed, 0 failed, in 10.1 minutes.
+Open: nothing that a limit or the pending list holds. The weaknesses below
+stay listed.
 
 Weaknesses, listed rather than missed:
 
