@@ -38,3 +38,53 @@ bench-4state-bad:
 	        $(CHECKS_DIR)/bench_4state_bad/result.txt && \
 	    grep -q '^bench-4state FAIL: [0-9]* of [0-9]* runs failed' $(CHECKS_DIR)/bench_4state_bad/result.txt && \
 	    echo "bench-4state-bad: failed as expected"
+
+# Macro and clock-gate activity of the workload run, one table per build
+
+ACTIVITY_DIR ?= build/activity
+ACTIVITY_REPORTS ?= build/reports
+ACTIVITY_BUILDS ?= metal fast
+ACTIVITY_THREADS ?= 1
+ACTIVITY_DESIGN_metal ?= build/metal/design.json
+ACTIVITY_NETLIST_metal ?= build/metal/flow/6_final.v
+ACTIVITY_SIGNOFF_metal ?= build/signoff/mvp_metal/activity/activity.tcl
+ACTIVITY_DESIGN_fast ?= build/fast/design.json
+ACTIVITY_NETLIST_fast ?= build/fast/final/6_final.v
+ACTIVITY_SIGNOFF_fast ?= build/signoff/mvp_fast/activity/activity.tcl
+export ACTIVITY_THREADS
+
+.PHONY: activity activity-bad
+
+activity:
+	@$(foreach build,$(ACTIVITY_BUILDS),bash tools/activity.sh $(ACTIVITY_DESIGN_$(build)) \
+	    $(ACTIVITY_NETLIST_$(build)) $(ACTIVITY_REPORTS)/activity_$(build).txt $(ACTIVITY_DIR)/$(build) \
+	    $(ACTIVITY_SIGNOFF_$(build)) &&) true
+
+# A good run of the metal ECO, then its counts without one macro's line and its log
+# without the verdict: the table must refuse both.
+ACTIVITY_BAD_MACRO := u_mem.u_nbr.g_bank[2].g_bank2.u_above_mv2.u_macro
+ACTIVITY_TABLE_BAD = python3 scripts/activity_table.py --netlist $(ACTIVITY_NETLIST_metal) \
+    --output $(ACTIVITY_DIR)/bad/table.txt --run bad --sources bad --simulator bad
+
+activity-bad:
+	@rm -rf $(ACTIVITY_DIR)/bad
+	@bash tools/activity.sh $(ACTIVITY_DESIGN_metal) $(ACTIVITY_NETLIST_metal) $(ACTIVITY_DIR)/bad/good/table.txt \
+	    $(ACTIVITY_DIR)/bad/good
+	@grep -vF '$(ACTIVITY_BAD_MACRO).u_activity ' $(ACTIVITY_DIR)/bad/good/counts.txt > $(ACTIVITY_DIR)/bad/counts.txt
+	@grep -v '^BENCH PASS$$' $(ACTIVITY_DIR)/bad/good/run.log > $(ACTIVITY_DIR)/bad/run.log
+	@if $(ACTIVITY_TABLE_BAD) --counts $(ACTIVITY_DIR)/bad/counts.txt --log $(ACTIVITY_DIR)/bad/good/run.log \
+	        > $(ACTIVITY_DIR)/bad/macro.txt 2>&1; then \
+	    echo "activity-bad: the table took counts without $(ACTIVITY_BAD_MACRO)"; exit 1; \
+	fi
+	@cat $(ACTIVITY_DIR)/bad/macro.txt
+	@grep -qF "activity FAIL: no count line for the netlist's macro $(ACTIVITY_BAD_MACRO)" $(ACTIVITY_DIR)/bad/macro.txt || \
+	    { echo "activity-bad: the table failed without naming the missing macro"; exit 1; }
+	@if $(ACTIVITY_TABLE_BAD) --counts $(ACTIVITY_DIR)/bad/good/counts.txt --log $(ACTIVITY_DIR)/bad/run.log \
+	        > $(ACTIVITY_DIR)/bad/verdict.txt 2>&1; then \
+	    echo "activity-bad: the table took a run without BENCH PASS"; exit 1; \
+	fi
+	@cat $(ACTIVITY_DIR)/bad/verdict.txt
+	@grep -q '^activity FAIL: .* has no BENCH PASS' $(ACTIVITY_DIR)/bad/verdict.txt || \
+	    { echo "activity-bad: the table failed without naming the missing verdict"; exit 1; }
+	@test ! -e $(ACTIVITY_DIR)/bad/table.txt || { echo "activity-bad: a table was written"; exit 1; }
+	@echo "activity-bad: failed as expected"
