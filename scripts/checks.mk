@@ -13,6 +13,7 @@ CLOCK_DB ?= $(FLOW_DIR)/4_cts.odb
 CLOCK_SPEF ?=
 export CLOCK_SPEF
 HOLD_DB ?= $(FLOW_DIR)/6_final.odb
+HOLD_POWER_TABLE ?=
 RESET_RTL ?= rtl
 
 .PHONY: scan-flush scan-flush-bad reset-x reset-x-bad slvt slvt-bad clock-checks clock-checks-bad hold-cells
@@ -95,7 +96,26 @@ clock-checks-bad:
 # Hold cells by endpoint class, with their area and power at the slow corner
 hold-cells:
 	@mkdir -p $(CHECKS_DIR)/hold_cells
-	@HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(CHECKS_DIR)/hold_cells/hold_cells.txt \
+	@HOLD_DB=$(HOLD_DB) HOLD_REPORT=$(CHECKS_DIR)/hold_cells/hold_cells.txt HOLD_POWER_TABLE=$(HOLD_POWER_TABLE) \
 	    $(LAYOUT) scripts/hold_cells.tcl > $(CHECKS_DIR)/hold_cells/hold_cells.log 2>&1 || \
 	    { tail -n 5 $(CHECKS_DIR)/hold_cells/hold_cells.log; echo "hold-cells: no count of $(HOLD_DB)"; exit 1; }
 	@cat $(CHECKS_DIR)/hold_cells/hold_cells.txt
+
+# Hold paths at one corner by endpoint group, for the groups that take most hold cells
+HOLD_PATH_GROUPS ?= {microcode write data} {u_seq/u_ucode*/u_macro/wd_in[*]} \
+    {scratch write data} {u_mem/u_scratch/u_*/u_macro/wdata_in[*]} \
+    {above-row address} {u_mem/u_nbr/g_bank*/u_macro/addr_in[*]} \
+    {m_axi_rdata register} {u_axi/mp_rbeat_data[*]$$*/D} \
+    {configuration copy} {u_seq/cfg[*]$$*/D} \
+    {ed_data register} {u_rec/beat_data[*]$$*/D} \
+    {above-left scan-in} {u_mem/u_nbr/g_diag[*].unit_q[*]$$*/SI}
+export HOLD_PATH_GROUPS
+HOLD_PATHS_CORNER ?= fast
+
+.PHONY: hold-paths
+hold-paths:
+	@mkdir -p $(CHECKS_DIR)/hold_paths
+	@HOLD_DB=$(HOLD_DB) HOLD_PATHS_CORNER=$(HOLD_PATHS_CORNER) HOLD_PATHS_REPORT=$(CHECKS_DIR)/hold_paths/hold_paths_$(HOLD_PATHS_CORNER).txt \
+	    $(LAYOUT) scripts/hold_paths.tcl > $(CHECKS_DIR)/hold_paths/hold_paths_$(HOLD_PATHS_CORNER).log 2>&1 || \
+	    { tail -n 5 $(CHECKS_DIR)/hold_paths/hold_paths_$(HOLD_PATHS_CORNER).log; echo "hold-paths: no report of $(HOLD_DB)"; exit 1; }
+	@cat $(CHECKS_DIR)/hold_paths/hold_paths_$(HOLD_PATHS_CORNER).txt

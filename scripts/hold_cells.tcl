@@ -138,15 +138,32 @@ proc clock_gate {leaf} {
 }
 
 # Launch flop of the worst hold path into a flop pin, and how the two flops share the tree
+# Register group of an instance: its name without bit indices and register suffixes
+proc register_group {name} {
+    regsub {\$_.*$} [string map {\\ {}} $name] {} name
+    regsub -all {\[[0-9]+\]} $name {[]} name
+    return $name
+}
+
+proc macro_group {name} {
+    foreach {pattern label} {*u_ucode* microcode *u_nbr/g_bank* "above-row store" *u_col/* "collocated store"
+                             *u_scratch/* scratch} {
+        if {[string match $pattern $name]} { return $label }
+    }
+    return $name
+}
+
 proc flop_relation {iterm} {
-    global relation_cache
+    global relation_cache launch_group
     if {[info exists relation_cache($iterm)]} { return $relation_cache($iterm) }
     set relation no_flop_launch
+    set launch_group($iterm) "no flop"
     set pin [sta::db_to_sta_pin $iterm]
     set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths]} {
         set start [get_property [lindex $paths 0] startpoint]
         set start_inst [sta::sta_to_db_inst [$start instance]]
+        if {$start_inst ne "NULL"} { set launch_group($iterm) [register_group [$start_inst getName]] }
         if {$start_inst ne "NULL" && [[$start_inst getMaster] getType] eq "CORE"
                 && [clock_leaf $start_inst] ne "NULL"} {
             set launch_leaf [clock_leaf $start_inst]
@@ -172,6 +189,26 @@ proc flop_relation {iterm} {
 set scene [sta::cmd_scene]
 foreach inst $hold_cells {
     set power([$inst getName]) [lindex [sta::instance_power [sta::db_to_sta_inst $inst] $scene] 3]
+}
+
+# Power on the workload, from the sign-off power check's table of instances (TT), if given
+set workload_table [expr {[info exists ::env(HOLD_POWER_TABLE)] ? $::env(HOLD_POWER_TABLE) : ""}]
+if {$workload_table ne ""} {
+    set handle [open $workload_table]
+    gets $handle header
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+        error "hold-cells: $workload_table has an unexpected header"
+    }
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        if {[regexp {^hold[0-9]+$} [lindex $fields 0]]} { set workload([lindex $fields 0]) [lindex $fields 5] }
+    }
+    close $handle
+    foreach inst $hold_cells {
+        if {![info exists workload([$inst getName])]} {
+            error "hold-cells: [$inst getName] is not in $workload_table"
+        }
+    }
 }
 
 # Shift paths
@@ -205,14 +242,28 @@ foreach key [concat [dict keys $class_names] [dict keys $relation_names]] {
 }
 set endpoints_seen {}
 
+set group_rows {}
 foreach inst $hold_cells {
     set classes {}
     set relations {}
+    set groups {}
     foreach endpoint [endpoints_of $inst] {
         set class [endpoint_class $endpoint]
         dict set classes $class 1
         dict set endpoints_seen $class [lindex $endpoint 1] 1
         if {$class in {scan_in data}} { dict set relations [flop_relation [lindex $endpoint 1]] 1 }
+        lassign $endpoint kind object
+        if {$kind eq "port"} {
+            dict set groups "port $object" 1
+        } else {
+            set group [register_group [[$object getInst] getName]]
+            if {$class eq "sram"} {
+                set group "[macro_group $group] [regsub {\[.*$} [[$object getMTerm] getName] {}]"
+                flop_relation $object
+            }
+            if {$class in {scan_in data sram}} { append group " from [set ::launch_group($object)]" }
+            dict set groups $group 1
+        }
     }
     set keys [dict keys $classes]
     if {[llength $keys] == 1} {
@@ -230,6 +281,12 @@ foreach inst $hold_cells {
         set relation [expr {[dict size $relations] == 1 ? [lindex [dict keys $relations] 0] : "mixed"}]
         lappend tallies $class/$relation
     }
+    set group [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : "several groups"}]
+    set workload_power [expr {$workload_table ne "" ? $workload([$inst getName]) : 0.0}]
+    set row [expr {[dict exists $group_rows $class $group] ? [dict get $group_rows $class $group] : {0 0.0 0.0}}]
+    lassign $row group_count group_area group_power
+    dict set group_rows $class $group [list [incr group_count] [expr {$group_area + $cell_area}] \
+        [expr {$group_power + $workload_power}]]
     foreach key $tallies {
         if {![info exists count($key)]} {
             set count($key) 0
@@ -267,6 +324,38 @@ dict for {class label} $class_names {
         lappend lines [format "  %-38s %7d %9.2f %10.2f" $relation_label $count($key) $area($key) \
             [expr {$watts($key) * 1e6}]]
     }
+}
+
+# Register groups that take the most hold cells in each class
+set groups_shown 6
+lappend lines ""
+lappend lines "register groups with the most hold cells in each class (capture group or macro pin, and launch group)"
+if {$workload_table ne ""} {
+    lappend lines "power on the workload at TT from $workload_table"
+}
+lappend lines [format "%-7s %9s %10s  %s" cells "area um2" "workload uW" group]
+dict for {class label} $class_names {
+    if {![dict exists $group_rows $class]} continue
+    lappend lines $label
+    set sorted [lsort -integer -decreasing -index 1 [lmap {group row} [dict get $group_rows $class] {
+        list $group [lindex $row 0] [lindex $row 1] [lindex $row 2]
+    }]]
+    foreach entry [lrange $sorted 0 [expr {$groups_shown - 1}]] {
+        lassign $entry group group_count group_area group_power
+        lappend lines [format "%7d %9.2f %10.2f  %s" $group_count $group_area [expr {$group_power * 1e6}] $group]
+    }
+    if {[llength $sorted] > $groups_shown} {
+        set rest [lrange $sorted $groups_shown end]
+        lappend lines [format "%7d %9.2f %10.2f  %d other groups" \
+            [tcl::mathop::+ 0 {*}[lmap entry $rest { lindex $entry 1 }]] \
+            [tcl::mathop::+ 0.0 {*}[lmap entry $rest { lindex $entry 2 }]] \
+            [expr {1e6 * [tcl::mathop::+ 0.0 {*}[lmap entry $rest { lindex $entry 3 }]]}] [llength $rest]]
+    }
+}
+if {$workload_table ne ""} {
+    set workload_total 0.0
+    foreach inst $hold_cells { set workload_total [expr {$workload_total + $workload([$inst getName])}] }
+    lappend lines [format "all hold cells on the workload at TT: %.2f uW" [expr {$workload_total * 1e6}]]
 }
 
 foreach line $lines { puts "hold-cells: $line" }
