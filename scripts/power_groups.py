@@ -166,6 +166,30 @@ def main():
         for inst, pin in pins:
             if pin == "Y" and BUFFER.match(cells.get(inst, "")) and (use == "CLOCK" or to_clock_pins):
                 clock_output.add(inst)
+    # Clock source of each flop: the first clock gate back through buffers and inverters,
+    # the divider's gate for clk_lite, or the clock port
+    driver_of = {}
+    for index, (pins, use) in enumerate(nets):
+        for inst, pin in pins:
+            if pin in ("Y", "GCLK"):
+                driver_of[index] = inst
+    input_net = {}
+    for index, (pins, use) in enumerate(nets):
+        for inst, pin in pins:
+            if pin in ("A", "CLK"):
+                input_net[(inst, pin)] = index
+
+    def clock_source(flop):
+        index = input_net.get((flop, "CLK"))
+        for _ in range(64):
+            inst = driver_of.get(index)
+            if inst is None:
+                return "clock port"
+            if cells[inst].startswith("ICG"):
+                return "clk_lite divider" if inst.startswith("u_clkrst/u_lite_gate") else "clock gate"
+            index = input_net.get((inst, "A"))
+        fail(f"no clock source found for {flop}")
+
     # Units: the first level of the hierarchy, else the unit that most of a cell's
     # neighbours on signal nets belong to
     def own_unit(name):
@@ -195,14 +219,16 @@ def main():
     # Groups
     rows = collections.OrderedDict()
 
-    def add(group, name):
-        cell, internal, switching, leakage, total = instances[name]
-        row = rows.setdefault(group, [0, 0.0, 0.0, 0.0, 0.0])
+    split_rows = collections.OrderedDict()
+
+    def add(group, name, total=True):
+        cell, internal, switching, leakage, total_w = instances[name]
+        row = (rows if total else split_rows).setdefault(group, [0, 0.0, 0.0, 0.0, 0.0])
         row[0] += 1
         row[1] += internal
         row[2] += switching
         row[3] += leakage
-        row[4] += total
+        row[4] += total_w
 
     macro_rows = collections.OrderedDict((group, [0, 0.0, 0.0, 0.0, 0.0, 0.0]) for group, _ in MACRO_GROUPS)
     period = figures["period_ns"] * 1e-9
@@ -245,6 +271,8 @@ def main():
             add("spare gates and ties", name)
         elif FLOP.search(cell):
             add(f"flops, {unit[name] or 'no unit'}", name)
+            add(f"all flops behind a {clock_source(name)}" if clock_source(name) == "clock gate"
+                else f"all flops on the {clock_source(name)}", name, total=False)
         else:
             add(f"logic, {unit[name] or 'no unit'}", name)
 
@@ -281,6 +309,11 @@ def main():
     logic_total = 0.0
     for group, (count, internal, switching, leakage, total) in order:
         logic_total += total
+        lines.append(f"{group:44s} {count:7d} {internal*milli:9.3f} {switching*milli:9.3f} {leakage*milli:9.3f} "
+                     f"{total*milli:9.3f}")
+    lines.append("")
+    lines.append("flops by clock source (included in the rows above)")
+    for group, (count, internal, switching, leakage, total) in sorted(split_rows.items()):
         lines.append(f"{group:44s} {count:7d} {internal*milli:9.3f} {switching*milli:9.3f} {leakage*milli:9.3f} "
                      f"{total*milli:9.3f}")
     grand = macro_total + logic_total
