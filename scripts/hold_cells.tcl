@@ -239,6 +239,7 @@ foreach key [concat [dict keys $class_names] [dict keys $relation_names]] {
     set count($key) 0
     set area($key) 0.0
     set watts($key) 0.0
+    set workload_watts($key) 0.0
 }
 set endpoints_seen {}
 
@@ -292,10 +293,12 @@ foreach inst $hold_cells {
             set count($key) 0
             set area($key) 0.0
             set watts($key) 0.0
+            set workload_watts($key) 0.0
         }
         incr count($key)
         set area($key) [expr {$area($key) + $cell_area}]
         set watts($key) [expr {$watts($key) + $cell_power}]
+        set workload_watts($key) [expr {$workload_watts($key) + $workload_power}]
     }
 }
 
@@ -312,17 +315,23 @@ lappend lines "hold cells of $database"
 lappend lines [format "hold cells %d, area %.2f um2, power %.2f uW (slow corner, default activity, %s parasitics)" \
     [llength $hold_cells] $total_area [expr {$total_power * 1e6}] $parasitics]
 lappend lines "other cells with a delay-cell master $other_delay_cells"
-lappend lines [format "%-40s %7s %9s %10s %10s" class cells "area um2" "power uW" endpoints]
+set workload_heading [expr {$workload_table ne "" ? "workload uW" : ""}]
+proc workload_column {key} {
+    if {$::workload_table eq ""} { return "" }
+    format %11.2f [expr {$::workload_watts($key) * 1e6}]
+}
+lappend lines [string trimright [format "%-40s %7s %9s %10s %10s %11s" class cells "area um2" "power uW" endpoints \
+    $workload_heading]]
 dict for {class label} $class_names {
     set endpoint_count [expr {[dict exists $endpoints_seen $class] ? [dict size [dict get $endpoints_seen $class]] : 0}]
-    lappend lines [format "%-40s %7d %9.2f %10.2f %10d" $label $count($class) $area($class) \
-        [expr {$watts($class) * 1e6}] $endpoint_count]
+    lappend lines [string trimright [format "%-40s %7d %9.2f %10.2f %10d %11s" $label $count($class) $area($class) \
+        [expr {$watts($class) * 1e6}] $endpoint_count [workload_column $class]]]
     if {$class ni {scan_in data}} continue
     dict for {relation relation_label} $relation_names {
         set key $class/$relation
         if {![info exists count($key)]} continue
-        lappend lines [format "  %-38s %7d %9.2f %10.2f" $relation_label $count($key) $area($key) \
-            [expr {$watts($key) * 1e6}]]
+        lappend lines [string trimright [format "  %-38s %7d %9.2f %10.2f %10s %11s" $relation_label $count($key) \
+            $area($key) [expr {$watts($key) * 1e6}] "" [workload_column $key]]]
     }
 }
 
