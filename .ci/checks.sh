@@ -64,6 +64,8 @@ check reset-x-bad make reset-x-bad
 # every bench run in the four-state simulator, with its bad case
 check bench-4state make bench-4state
 check bench-4state-bad make bench-4state-bad
+# the z-order cases failing on an inverted left-column availability
+check bench-zorder-bad make bench-zorder-bad
 
 # the ECO's patched copy: its bench in the four-state simulator, and its new cases failing
 # on the frozen RTL

@@ -106,21 +106,24 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
      if (env.errors == 0)
        $display("BENCH PASS");
      else
-@@ -573,10 +605,17 @@
+@@ -574,16 +606,21 @@
        "lite_reset": test_lite_reset();
        "axi_drain": test_axi_drain();
        "hazards": test_hazards();
--      "neighbours": test_neighbours();
 +      // The sign-off bench allows twelve runs, so the range cases ride on the neighbour run.
-+      "neighbours": begin
-+        test_neighbours();
+       "neighbours": begin
+         test_neighbours();
+         rst_n <= 1'b0;
+         lite_rst_n <= 1'b0;
+         test_zorder();
 +        rst_n <= 1'b0;
 +        lite_rst_n <= 1'b0;
 +        test_col_range();
-+      end
+       end
        "av1": test_av1();
        "avc": test_avc();
        "random": test_random();
+       "zorder": test_zorder();
 +      "col_range": test_col_range();
        default: env.fail($sformatf("unknown test %s", test_name));
      endcase
@@ -395,7 +398,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
      check_status("after the clipped direct cases");
      case_end();
      stop_core();
-@@ -1897,3 +1898,308 @@
+@@ -2078,3 +2079,308 @@
      check_memory("the random program");
      case_end();
    endtask

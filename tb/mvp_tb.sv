@@ -558,7 +558,8 @@ module mvp_tb;
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
       // The sign-off bench allows twelve runs, so the per-program figures ride on the
-      // workload, after a second power-on reset.
+      // workload and the z-order cases on the neighbour run, each after a second power-on
+      // reset.
       "workload": begin
         test_workload();
         rst_n <= 1'b0;
@@ -573,10 +574,16 @@ module mvp_tb;
       "lite_reset": test_lite_reset();
       "axi_drain": test_axi_drain();
       "hazards": test_hazards();
-      "neighbours": test_neighbours();
+      "neighbours": begin
+        test_neighbours();
+        rst_n <= 1'b0;
+        lite_rst_n <= 1'b0;
+        test_zorder();
+      end
       "av1": test_av1();
       "avc": test_avc();
       "random": test_random();
+      "zorder": test_zorder();
       default: env.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1397,6 +1397,187 @@
     return env.results_seen + env.model.results.size();
   endfunction
 
+  // Probe PUs of the z-order cases, each with the list-0 MV that it must give
+  int    zorder_index [$];
+  int    zorder_x [$];
+  int    zorder_y [$];
+  string zorder_what [$];
+
+  task automatic zorder_probe(tb_record_t record, int mv_x, int mv_y, string what);
+    zorder_index.push_back(pending_results());
+    zorder_x.push_back(mv_x);
+    zorder_y.push_back(mv_y);
+    zorder_what.push_back(what);
+    feed_one(record);
+  endtask
+
+  task automatic zorder_check(string what);
+    wait_quiet();
+    foreach (zorder_index[i])
+      expect_mv(zorder_index[i], 0, zorder_x[i], zorder_y[i], zorder_what[i]);
+    zorder_index.delete();
+    zorder_x.delete();
+    zorder_y.delete();
+    zorder_what.delete();
+    check_status(what);
+  endtask
+
+  // AMVP and merge PUs on list 0, reference 0
+  function automatic tb_record_t amvp_pu(int x, int y, int w, int h, int mvd_x, int mvd_y = 0);
+    return make_record(pu_header(x, y, w - 1, h - 1), mvd_payload(mvd_x, mvd_y));
+  endfunction
+
+  function automatic tb_record_t merge_pu(int x, int y, int w, int h, int index);
+    return make_record(pu_header(x, y, w - 1, h - 1, 1'b1, index), mvd_payload());
+  endfunction
+
+  // Left-column positions inside the CTU (A0, A1, A and LEFT_k) are available only when they
+  // come before the PU in z-order. A position after the PU would read whatever the left column
+  // holds for its row, so every stored unit has an MV of its own, and each probe selects a
+  // candidate that one such position would add or take away.
+  task automatic test_zorder();
+    tb_program stack = av1(260);
+    watchdog_cycles = env.cycle + 40000;
+    cfg_log2 = 4;
+    cfg_width = 64;
+    cfg_nref_m1 = 3;
+    foreach (cfg_dist[k])
+      cfg_dist[k] = 8'd2;
+    power_up();
+    load_program(stack);
+    load_image();
+    configure();
+    // Unavailable collocated units, filled and swapped in once by the HEVC case for all cases
+    for (int e = 0; e < 256; e++)
+      put_col_entry(80, e, '0);
+
+    // HEVC in CTUs of 16 units. The CTU at X0 = 0 paints rows 2i and 2i + 1 of the left
+    // column with (1000 + 10i, 1), and the CTU at X0 = 16 runs through its quadrants in
+    // z-order. Merge lists hold A1, B1, B0, A0 and B2; above the CTU row nothing is available.
+    case_begin("zorder_hevc_program");
+    start_ucode(int'(UC_HEVC));
+    feed_one(make_record(ctu_header(0, 0, 1'b1), ctu_payload(0, 80, 0)));
+    feed_one(make_record(ctu_header(0, 0, 1'b0, 1'b1), ctu_payload()));
+    zorder_probe(merge_pu(0, 0, 2, 2, 0), 0, 0, "X0 = 0: no left CTU, an empty merge list");
+    feed_one(exact_pu(2, 0, 14, 2, 1000, 1, 0));
+    for (int i = 1; i < 8; i++)
+      feed_one(exact_pu(0, 2*i, 16, 2, 1000 + 10*i, 1, 0));
+    feed_one(make_record(ctu_header(16, 0), ctu_payload()));
+    zorder_probe(amvp_pu(0, 0, 2, 2, 5), 1015, 1, "x = 0: AMVP takes A0 (-1, 2) from the CTU to the left");
+    zorder_probe(amvp_pu(2, 0, 2, 2, 7), 1022, 1, "AMVP 2x2: A0 (1, 2) after, A1 (1, 1) before");
+    feed_one(exact_pu(0, 2, 2, 2, 1100, 2, 0));
+    zorder_probe(merge_pu(2, 2, 2, 2, 2), 1015, 1, "merge 2x2: A0 (1, 4) after, A1 (1, 3) before, index 2 is B2");
+    zorder_probe(amvp_pu(4, 0, 4, 4, 9), 1024, 1, "AMVP 4x4: A0 (3, 4) after, A1 (3, 3) before");
+    feed_one(exact_pu(0, 4, 4, 4, 1200, 5, 0));
+    feed_one(exact_pu(4, 4, 4, 4, 1300, 6, 0));
+    zorder_probe(amvp_pu(8, 0, 4, 4, 11), 1311, 6, "AMVP 4x4: A0 (7, 4) before, ahead of A1");
+    zorder_probe(merge_pu(12, 0, 4, 4, 1), 0, 0, "merge 4x4: A0 (11, 4) after, index 1 is the zero fill");
+    zorder_probe(merge_pu(8, 4, 4, 4, 3), 1024, 1, "merge 4x4: A0 (7, 8) after, index 3 is B2");
+    feed_one(exact_pu(12, 4, 4, 4, 1400, 10, 0));
+    // Nx2N and nLx2N: A1 of the second PU is the first PU's unit, after it in z-order
+    feed_one(exact_pu(0, 8, 2, 4, 1500, 11, 0));
+    zorder_probe(merge_pu(2, 8, 2, 4, 0), 1200, 5, "merge, second PU of Nx2N: A1 (1, 11) after, index 0 is B1");
+    feed_one(exact_pu(4, 8, 1, 4, 1600, 13, 0));
+    zorder_probe(merge_pu(5, 8, 3, 4, 0), 1300, 6, "merge, second PU of nLx2N: A1 (4, 11) after, index 0 is B1");
+    feed_one(exact_pu(0, 12, 4, 4, 1700, 15, 0));
+    feed_one(exact_pu(4, 12, 4, 4, 1800, 16, 0));
+    zorder_probe(merge_pu(8, 8, 4, 4, 3), 1800, 16, "merge 4x4: A0 (7, 12) before, index 3");
+    zorder_check("after the HEVC z-order cases");
+    case_end();
+    stop_core();
+
+    // The AV1 program gathers A and A1. An 8x8 block of two 8x4 halves puts them in different
+    // blocks. PARTITION_VERT_A puts A1 of its right half in the lower left square, decoded but
+    // after it in z-order, where A1 stays unavailable (A1P reads A instead). B0 of that square
+    // lies in the right half, before it in z-order but not yet decoded, so the CTU is painted
+    // whole before its blocks are sent. Each case starts a picture of its own at X0 = 0, so
+    // that every spatial neighbour that it reads is its own.
+    case_begin("zorder_av1_program");
+    start_ucode(int'(UC_AV1));
+    feed_one(make_record(ctu_header(0, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 16, 16, 2100, 19, 0));
+    feed_one(make_record(ctu_header(0, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 2, 1, 2000, 20, 0));
+    feed_one(exact_pu(0, 1, 2, 1, 2010, 21, 0));
+    zorder_probe(merge_pu(2, 0, 2, 2, 1), 2010, 21, "A (1, 0) and A1 (1, 1) before, index 1 is A1");
+    feed_one(exact_pu(0, 2, 2, 2, 2020, 22, 0));
+    feed_one(exact_pu(2, 2, 2, 2, 2030, 23, 0));
+    feed_one(exact_pu(4, 0, 2, 2, 2040, 24, 0));
+    feed_one(exact_pu(4, 2, 2, 2, 2050, 25, 0));
+    zorder_probe(merge_pu(6, 0, 2, 4, 1), 0, 0, "VERT_A right half 2x4: A1 (5, 3) after");
+    feed_one(exact_pu(0, 4, 4, 4, 2060, 26, 0));
+    feed_one(exact_pu(4, 4, 4, 4, 2070, 27, 0));
+    feed_one(exact_pu(8, 0, 4, 4, 2080, 28, 0));
+    feed_one(exact_pu(8, 4, 4, 4, 2090, 29, 0));
+    zorder_probe(merge_pu(12, 0, 4, 8, 1), 0, 0, "VERT_A right half 4x8: A1 (11, 7) after");
+    zorder_check("after the AV1 z-order cases");
+    case_end();
+    stop_core();
+
+    // Our AV1 stack gathers LEFT_0 to LEFT_7 at (x - 1, y + 2k). In the CTU at X0 = 16, LEFT_0
+    // of the 2x2 PU at (2, 0) lies before it and the other rows after it, still holding the
+    // unit painted at X0 = 0, so index 1 is empty. Rows 0 to 6 of the PU at (8, 0) lie in the
+    // first quadrant and rows 8 to 14 in the third, so index 4 is empty. At (8, 8) the first
+    // four rows lie in the third quadrant, and index 4 is the last of them behind the zero
+    // unit of (8, 0), which the four ABOVE_k lanes weigh 8.
+    case_begin("zorder_av1_own_program_ctu_16");
+    start_core(260);
+    feed_one(make_record(ctu_header(0, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 16, 16, 3900, 39, 0));
+    feed_one(make_record(ctu_header(16, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 2, 2, 3000, 30, 0));
+    zorder_probe(merge_pu(2, 0, 2, 2, 1), 0, 0, "LEFT_0 before, LEFT_1 to LEFT_7 after");
+    feed_one(exact_pu(0, 2, 2, 2, 3010, 31, 0));
+    feed_one(exact_pu(2, 2, 2, 2, 3020, 32, 0));
+    feed_one(exact_pu(4, 0, 4, 2, 3030, 33, 0));
+    feed_one(exact_pu(4, 2, 4, 2, 3040, 34, 0));
+    feed_one(exact_pu(0, 4, 4, 4, 3050, 35, 0));
+    feed_one(exact_pu(4, 4, 4, 2, 3060, 36, 0));
+    feed_one(exact_pu(4, 6, 4, 2, 3070, 37, 0));
+    zorder_probe(merge_pu(8, 0, 8, 8, 4), 0, 0, "LEFT_0 to LEFT_3 before, LEFT_4 to LEFT_7 after");
+    for (int i = 0; i < 4; i++)
+      feed_one(exact_pu(0, 8 + 2*i, 8, 2, 3100 + 10*i, 40 + i, 0));
+    zorder_probe(merge_pu(8, 8, 8, 8, 4), 3130, 43, "LEFT_0 to LEFT_3 before, index 4 is LEFT_3");
+    zorder_check("after the z-order cases in CTUs of 16 units");
+    case_end();
+    stop_core();
+
+    // CTUs of 32 units: at (16, 0) all eight LEFT_k rows come before the PU, and index 7 is
+    // LEFT_7. At (0, 16) of the CTU at X0 = 0 the left column is not read.
+    case_begin("zorder_av1_own_program_ctu_32");
+    cfg_log2 = 5;
+    configure();
+    start_core(260);
+    feed_one(make_record(ctu_header(0, 0), ctu_payload()));
+    for (int i = 0; i < 8; i++)
+      feed_one(exact_pu(0, 2*i, 16, 2, 4000 + 10*i, 50 + i, 0));
+    zorder_probe(merge_pu(16, 0, 16, 16, 7), 4070, 57, "LEFT_0 to LEFT_7 before, index 7 is LEFT_7");
+    zorder_probe(merge_pu(0, 16, 16, 16, 1), 0, 0, "X0 = 0: ABOVE_k alone, index 1 is empty");
+    zorder_check("after the z-order cases in CTUs of 32 units");
+    case_end();
+    stop_core();
+
+    // AVC macroblocks of 4 units at X0 = 0, 4 and 8: the median takes A alone when B and C are
+    // above the picture, and the median of A, B and D for the 8x8 partition at (2, 2)
+    case_begin("zorder_avc_program");
+    cfg_log2 = 2;
+    configure();
+    start_ucode(int'(UC_AVC_SPATIAL));
+    feed_one(make_record(ctu_header(0, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 2, 2, 5000, 60, 0));
+    zorder_probe(amvp_pu(2, 0, 2, 2, 3), 5003, 60, "8x8 at (2, 0): A (1, 0) alone");
+    feed_one(exact_pu(0, 2, 2, 2, 5010, 61, 0));
+    zorder_probe(amvp_pu(2, 2, 2, 2, 0, 4), 5003, 64, "8x8 at (2, 2): median of A (1, 2), B and D");
+    feed_one(make_record(ctu_header(4, 0), ctu_payload()));
+    zorder_probe(amvp_pu(0, 0, 4, 4, 1), 5004, 60, "x = 0: A from the macroblock to the left");
+    feed_one(make_record(ctu_header(8, 0), ctu_payload()));
+    feed_one(exact_pu(0, 0, 2, 4, 5020, 63, 0));
+    zorder_probe(amvp_pu(2, 0, 2, 4, 2), 5022, 63, "8x16 at (2, 0): A (1, 0) alone");
+    zorder_check("after the AVC z-order cases");
+    case_end();
+    stop_core();
+  endtask
+
   // AV1: distinct columns (review 4), weights (review 5), outer rows and the 32-row left column (O4)
   task automatic test_av1();
     tb_record_t records [$];

@@ -109,7 +109,7 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
      foreach (image[w])
        if (image[w] != '0)
          last = w;
-@@ -605,17 +627,22 @@
+@@ -606,7 +628,8 @@
        "lite_reset": test_lite_reset();
        "axi_drain": test_axi_drain();
        "hazards": test_hazards();
@@ -118,6 +118,8 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
 +      // the neighbour run, each after a power-on.
        "neighbours": begin
          test_neighbours();
+         rst_n <= 1'b0;
+@@ -615,12 +638,16 @@
          rst_n <= 1'b0;
          lite_rst_n <= 1'b0;
          test_col_range();
@@ -128,6 +130,7 @@ diff -ruN a/tb/mvp_tb.sv b/tb/mvp_tb.sv
        "av1": test_av1();
        "avc": test_avc();
        "random": test_random();
+       "zorder": test_zorder();
        "col_range": test_col_range();
 +      "partner": test_partner();
        default: env.fail($sformatf("unknown test %s", test_name));
@@ -230,7 +233,7 @@ diff -ruN a/tb/mvp_tb_tests.svh b/tb/mvp_tb_tests.svh
          records.push_back(end_record_saving(1'b1, 1'b1, c, ctus*row + c));
        end
    endfunction
-@@ -2202,4 +2210,597 @@
+@@ -2383,4 +2391,597 @@
      case_end();
      stop_core();
      check_status("after stopping");
