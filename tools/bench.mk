@@ -7,7 +7,7 @@ BENCH_RUNS ?=
 BENCH_BAD_RUNS ?= workload neighbours
 export BENCH_RUNS
 
-.PHONY: bench-4state bench-4state-bad
+.PHONY: bench-4state bench-4state-bad bench-zorder-bad
 
 bench-4state:
 	@bash tools/bench_four_state.sh $(DESIGN) $(CHECKS_DIR)/bench_4state $(BENCH_JOBS)
@@ -38,6 +38,42 @@ bench-4state-bad:
 	        $(CHECKS_DIR)/bench_4state_bad/result.txt && \
 	    grep -q '^bench-4state FAIL: [0-9]* of [0-9]* runs failed' $(CHECKS_DIR)/bench_4state_bad/result.txt && \
 	    echo "bench-4state-bad: failed as expected"
+
+# The gather's left-column availability with its z-order comparison inverted, for every
+# left-column code and then for LEFT_4 alone. Each patch names the z-order case that must see
+# a result other than the model's.
+ZORDER_BAD_CASES ?= bench_left_zorder_inverted:zorder_hevc_program \
+    bench_left4_zorder_inverted:zorder_av1_own_program_ctu_16
+
+bench-zorder-bad:
+	@rm -rf $(CHECKS_DIR)/bench_zorder_bad
+	@for entry in $(ZORDER_BAD_CASES); do \
+	    name=$${entry%%:*}; expected=$${entry#*:}; folder=$(CHECKS_DIR)/bench_zorder_bad/$$name; \
+	    mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	    patch -s -p0 -d $$folder < tests/cases/$$name.patch || \
+	        { echo "bench-zorder-bad: tests/cases/$$name.patch no longer applies to rtl/"; exit 1; }; \
+	    python3 -c 'import json, sys; \
+	        design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
+	        move = lambda path: folder + path[3:] if path.startswith("rtl/") else path; \
+	        design["files"] = [move(path) for path in design["files"]]; \
+	        design["inc"] = [folder if path == "rtl" else path for path in design["inc"]]; \
+	        design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	        design["bench"]["plusargs"] = ["+test=zorder"]; \
+	        json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	        $(DESIGN) $$folder/rtl $$folder/design.json || exit 1; \
+	    if BENCH_RUNS= bash tools/bench_four_state.sh $$folder/design.json $$folder/work $(BENCH_JOBS) \
+	            > $$folder/result.txt 2>&1; then \
+	        cat $$folder/result.txt; \
+	        echo "bench-zorder-bad: the z-order cases passed RTL with tests/cases/$$name.patch"; exit 1; \
+	    fi; \
+	    grep -E '^bench-4state' $$folder/result.txt; \
+	    grep -q '^bench-4state: +test=zorder: BENCH FAIL, .*result [0-9]*: expected [0-9a-f]*, seen' \
+	            $$folder/result.txt && \
+	        grep -q "^CASE $$expected FAIL$$" $$folder/work/zorder.log || \
+	        { echo "bench-zorder-bad: tests/cases/$$name.patch did not fail in $$expected"; exit 1; }; \
+	    grep -E '^CASE zorder_' $$folder/work/zorder.log; \
+	done
+	@echo "bench-zorder-bad: failed as expected"
 
 # Macro and clock-gate activity of the workload run, one table per build
 
