@@ -159,3 +159,14 @@ each run stands beside this table.
      - 0
      - 0
      - 16,327, 16,349, 16,505, 16,505 and 16,286
+   * - ``r15_power_hold``
+     - the commit that adds it; reports of r14's layouts (d00540a)
+     - report only: workload power by group, macro and clock-gate activity on the
+       RTL, hold cells by class and group
+     - 105,660 (metal ECO) and 102,079 (grade), unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unchanged
