@@ -23,68 +23,15 @@ mkdir -p "$work" "$(dirname "$table")"
 work=$(cd "$work" && pwd)
 rm -rf "$work/run" "$work"/*.log "$work"/*.txt "$work"/*.f
 
-# Sources, data links and plusargs from the design file, with the counters and their top
-python3 - "$design" "$work" > "$work/setup.txt" 2>&1 <<'EOF'
-import json
-import os
-import re
-import sys
-
-design_path, work = sys.argv[1:3]
-with open(design_path) as handle:
-    design = json.load(handle)
-bench = design["bench"]
-files = design["files"] + bench["files"]
-folders = design.get("inc", []) + bench.get("inc", [])
-missing = [path for path in files + bench.get("data", []) if not os.path.isfile(path)]
-missing += [path for path in folders if not os.path.isdir(path)]
-if missing:
-    sys.exit("missing: " + " ".join(missing))
-workload = next((plusargs for plusargs in bench["plusargs"] if plusargs.split()[0] == "+test=workload"), None)
-if workload is None:
-    sys.exit(f"{design_path} has no workload run")
-
-arguments = ["--timescale", bench.get("timescale", "1ns/1ps")]
-for folder in folders:
-    arguments += ["-I", os.path.abspath(folder)]
-arguments += [os.path.abspath(path) for path in files]
-arguments += [os.path.abspath("tests/activity/mvp_activity_monitor.sv"),
-              os.path.abspath("tests/activity/mvp_activity_top.sv"), "--top", "mvp_activity_top"]
-with open(os.path.join(work, "sources.f"), "w") as handle:
-    handle.write("\n".join(arguments) + "\n")
-
-# The bench opens its data by the paths that its sources quote, relative to the run folder.
-texts = []
-headers = [os.path.join(folder, name) for folder in bench.get("inc", []) for name in sorted(os.listdir(folder))
-           if name.endswith((".sv", ".svh", ".v", ".vh"))]
-for path in bench["files"] + headers:
-    with open(path, errors="replace") as handle:
-        texts.append(handle.read())
-with open(os.path.join(work, "data.txt"), "w") as handle:
-    for path in bench.get("data", []):
-        name = os.path.basename(path)
-        quoted = set()
-        for text in texts:
-            quoted.update(re.findall(r'"([^"\s]*' + re.escape(name) + r')"', text))
-        quoted = {place for place in quoted if place == name or place.endswith("/" + name)}
-        for place in sorted(quoted) or [os.path.normpath(path)]:
-            handle.write(f"{os.path.abspath(path)} {place}\n")
-
-period = design.get("clocks", [{}])[0].get("period_ns")
-if period and "+period_ns=" not in workload:
-    workload += f" +period_ns={period}"
-sources = os.path.commonpath([os.path.dirname(path) for path in files])
-print(f"run {bench['top']} {workload}")
-print(f"plusargs {workload}")
-print(f"sources {sources}")
-print(f"timeout {int(bench.get('seconds', 30)) * 10}")
-EOF
-if [ $? -ne 0 ]; then
-    echo "activity FAIL: cannot read $design: $(tail -n 1 "$work/setup.txt")"
+# Sources, data links and the workload run from the design file, with the counters and their top
+python3 tools/bench_setup.py "$design" "$work" workload --extra tests/activity/mvp_activity_monitor.sv \
+    --extra tests/activity/mvp_activity_top.sv --top mvp_activity_top > "$work/setup.txt" 2>&1
+if [ $? -ne 0 ] || [ "$(wc -l < "$work/runs.txt")" -ne 1 ]; then
+    echo "activity FAIL: no single workload run in $design: $(tail -n 1 "$work/setup.txt")"
     exit 1
 fi
-run=$(sed -n 's/^run //p' "$work/setup.txt")
-plusargs=$(sed -n 's/^plusargs //p' "$work/setup.txt")
+plusargs=$(cut -f 3 "$work/runs.txt")
+run="$(sed -n 's/^bench //p' "$work/setup.txt") $plusargs"
 sources=$(sed -n 's/^sources //p' "$work/setup.txt")
 limit=$(sed -n 's/^timeout //p' "$work/setup.txt")
 
