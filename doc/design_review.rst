@@ -452,3 +452,34 @@ requirements and the landed design, and its findings are G1 to G5.
        as in release 1.1.
      - sign-off ``crossings`` of ``mvp_fast.toml``; bench runs ``core_reset``
        and ``lite_reset``
+
+After release 1.2: the bench
+----------------------------
+
+The grade's mutant draw (r13) found a line of release 1.1 that no bench run
+reached, M1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The z-order comparison of the left column in the gather's code
+       availability, inverted for ``LEFT_4`` alone, passed every bench run; so
+       did the inversions for ``LEFT_1`` to ``LEFT_7``. A PU (8, 0) of 8x8 units
+       in a 16-unit CTU would then read (7, 8), which comes after it, from the
+       left-column store.
+     - medium
+     - The bench's ``zorder`` test, run in the ``neighbours`` run after a second
+       power-on: PUs whose ``A0``, ``A1``, ``A`` and ``LEFT_k`` lie before and
+       after them, with painted neighbours whose MVs change the result, in the
+       HEVC, AV1 and AVC programs and the bench's own stack program.
+     - ``zorder_hevc_program``, ``zorder_av1_program``,
+       ``zorder_av1_own_program_ctu_16``, ``zorder_av1_own_program_ctu_32``,
+       ``zorder_avc_program``; ``make bench-zorder-bad``; the grade's draw in
+       run r16

@@ -170,3 +170,13 @@ each run stands beside this table.
      - 
      - 
      - unchanged
+   * - ``r16_function``
+     - c0791ff, the ``zorder`` test
+     - sign-off's function group on all five configurations, recorded
+     - unchanged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unchanged

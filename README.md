@@ -36,10 +36,17 @@ the four layouts of release 1.1 and the 1 GHz grade (`signoff/mvp_fast.toml`,
 then wrote the hand-off views of the metal ECO layout and of the grade. CI on a
 clean clone of d00540a passed (31 passed, 0 failed).
 
+**After release 1.2** the bench has a `zorder` test for the gather's left-column
+availability, which catches the grade's surviving mutant and every inversion of
+that comparison; sign-off's function group passes with it on all five
+configurations (run r16). Run r15 reports where the tape-out layout's workload
+power and the 850 MHz layouts' hold cells go. No layout changed: the five final
+DEFs are those of release 1.2.
+
 ## Targets and results
 
 Figures name the run (records in `runs/`) that made them: run r06 is commit
-e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e, runs r11 to r13 are commits d64cbaf to ae0858b, run r14 is commit d00540a. The
+e2a4854, runs r07 and r08 are commit a181d93, run r09 is commit a53ec5a, run r10 is commit dc2e26e, runs r11 to r13 are commits d64cbaf to ae0858b, run r14 is commit d00540a, run r15 is commit 192b964 (on r14's reports), run r16 is commit c0791ff. The
 frozen design is the RTL of commit 8dbe52b on the flow of commit e2a4854; the
 ECO is that layout with the patches of `eco/`; the spare base is the ECO layout
 with the spare pool; the metal ECO is the spare base with the partner rules of
@@ -64,8 +71,8 @@ with the spare pool; the metal ECO is the spare base with the partner rules of
 | Routing and DRC | no overflow, no DRC marker | 0 overflow, 0 router violations (r06) | 0 markers after the ECO's incremental route (r07), routing and drc pass (r08) | 0 markers after the tie nets' route, routing and drc pass (r09) | 0 markers after the incremental route (r09), routing and drc pass (r10) | 0 overflow, 0 markers, routing and drc pass (r13) |
 | ECO margin | 100 ps on the collocated read path, ECO area at most 60% | 176.1 ps, 6.0% (r06) | +19.4 ps left on the changed paths (r07) | 62 clusters, no cell more than 21.9 um from one (r09) | +36.2 ps setup at SS, +110.5 ps hold at FF on the changed paths, slew 316.8 ps at worst (r09, r10); 318.3 ps in sign-off (limit 320, r10) | not a target of the grade; the spare pool as in release 1.1 (r13) |
 | Hold cells | none given | 2,171 (9,235 in r05) | 2,171 (r07) | 2,171 (r09) | 2,171 (r09) | 2,137, 132.4 um2, 783.5 uW (r13) |
-| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06) | 99.94% and 99.86% (r08) | 99.94% and 99.86% (r09, r10) | 99.94% and 99.86% (r10) | 99.94% and 99.86% (r13) |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08) | 30 of 30, 19 of 20 (the same survivor, r09, r10) | 30 of 30, 19 of 20 (the same survivor, r10) | 29 of 30, 19 of 20 (r13) |
+| Coverage | 90% of lines and branches | 99.94% and 99.86% (r06; r16) | 99.94% and 99.86% (r08; r16) | 99.94% and 99.86% (r09, r10; r16) | 99.94% and 99.86% (r10; r16) | 99.94% and 99.86% (r13; r16) |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (r06); 30 of 30, 19 of 20 with the AXI4-Lite survivor (r16) | 30 of 30, 19 of 20 (the survivor is equivalent under the AXI4-Lite rules, r08); 30 of 30, 20 of 20 (r16) | 30 of 30, 19 of 20 (the same survivor, r09, r10, r16) | 30 of 30, 19 of 20 (the same survivor, r10, r16) | 29 of 30, 19 of 20 (r13); 30 of 30, 19 of 20, the z-order mutant caught (r16) |
 | Equivalence | ECO netlist equal to the patched RTL | placed netlist equal to the RTL (r06) | EQUIVALENT (r07, r08) | EQUIVALENT to the ECO's RTL (r09) | EQUIVALENT to the RTL with the partner rules (r09) | placed and final netlists EQUIVALENT to the grade's RTL (r13) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (r06, e2a4854; r08, a181d93; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS (r08, a181d93; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r09, a53ec5a; r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r10, dc2e26e; r14, d00540a) | SIGNOFF PASS, recorded (r13, ae0858b; r14, d00540a) |
 
@@ -97,6 +104,16 @@ and 211.4 ps at FF) beside the metal ECO's. `signoff lock` passes with the
 release's locked files, and `signoff/pending` is empty. CI on a clean clone of
 d00540a: 31 passed, 0 failed, in 8.8 minutes.
 
+After release 1.2: the grade's surviving mutant, the inverted z-order
+comparison of `LEFT_4` in the gather's left-column availability, is caught by
+the bench's new `zorder` test, which passes on all four builds in both
+simulators; sign-off's function group, recorded for each of the five
+configurations at commit c0791ff, caught 30 of 30 mutants in every draw and
+19 or 20 of 20 in control logic, the survivor being the equivalent AXI4-Lite
+one, with 99.94% of lines and 99.86% of branches covered (r16). The power and hold-cell reports of run r15 are committed as
+a run record. `make` still rebuilds the five final DEFs unchanged, `signoff
+lock` passes, and CI on a clean clone of CI_COMMIT passed (CI_FIGURES).
+
 Open: nothing that a limit or the pending list holds. The weaknesses below
 stay listed.
 
@@ -120,8 +137,19 @@ Weaknesses, listed rather than missed:
 - The sign-off command adds `[power] macro_mw` on top of each macro's Liberty
   power, so IR drop is judged more pessimistically than the requirements
   state. It passes.
-- Hold cells at functional D and SRAM pins rose after the scan re-stitch (r06);
-  their cause was not analysed.
+- The 850 MHz layouts keep 2,171 hold cells (141.8 um2, 13 uW on the
+  workload). Their causes were found in r15 and none was removed: 798 sit at
+  SRAM pins, whose abstract models carry a 50 ps hold time (55 ps with the
+  SDC's derate) while the macros' clocks arrive 30 to 50 ps after the launching
+  registers; 467 sit behind input ports, whose minimum delay is 0 from the
+  registers' mean clock arrival; 206 sit at the configuration copy `u_seq/cfg`,
+  whose paths the final extraction passes without them (at least 18.4 ps at
+  FF).
+- The 16 SRAM macros' clocks are not gated, and their Liberty models charge
+  every clock edge: 41.2 of the metal ECO's 88.7 mW on the workload, while the
+  macros are idle 67 to 98% of cycles (r15). A clock gate per macro would save
+  about 38.7 mW (an estimate). The microcode's second bank is read on every
+  fetch, although the workload's programs all sit in the first.
 - The placement region that keeps the collocated registers in the ECO area
   keeps other cells out too (6% density there).
 - The flow's own timing reports read a few ps more pessimistic than sign-off's
@@ -136,7 +164,10 @@ Weaknesses, listed rather than missed:
   `u_seq/cfg`, launched on `clk_lite` and captured behind the copy's clock
   gate. Its branch arrives at the `clk_lite` registers' mean at SS, but each
   path is a flop and an inverter, so the spread between leaves (up to 30 ps at
-  FF) needs hold cells; that cause is not fixed.
+  FF) was taken to need hold cells; that cause is not fixed. Run r15 found that
+  in the final extraction every one of these paths would meet hold without its
+  cells (at least 5.8 ps at FF and 36.6 ps at SS), so the cells answer an
+  earlier stage's estimate rather than the routed timing.
   Aiming the SRAM clocks 15 ps ahead of the registers took the SRAM class from
   611 to 327 cells; a 30 ps aim took the total to 1,157 but put insertion and
   skew at their limits (r13).
@@ -146,11 +177,9 @@ Weaknesses, listed rather than missed:
 - 1 GHz grade: the scaling unit's second stage and the list unit's select
   path moved by up to 40 ps between placements of the same RTL. The port
   registers' strips took the port paths out of that noise.
-- 1 GHz grade: a mutant that inverts the z-order comparison of the left column
-  in the gather's code availability (`mvp_gather_address.sv`, a line that the
-  grade does not change from release 1.1) survives the release 1.1 bench,
-  which is locked and takes no new case in this release (r13; 29 of 30
-  caught). Sign-off's draw of mutants on release 1.1 did not include it.
+- The `zorder` test can show `A` and `LEFT_0` only as wrongly unavailable,
+  since (x - 1, y) always comes before the PU; `LEFT_4` to `LEFT_7` come after
+  the PU only in 16-unit CTUs and before it only in 32-unit ones (r16).
 - 1 GHz grade: the list unit's 28-bit match register numbers the pairs of
   eight lanes; the grade is built with LANES = 8 only.
 - 1 GHz grade: `SCALE` takes one more cycle, so HEVC AMVP and AV1 take about
@@ -222,15 +251,19 @@ Verilator, KLayout, and the `signoff` command, which is the project's sign-off.
     make fast-checks    # the project's own checks on the 1 GHz grade
     make fast-trial     # the release 1.1 RTL placed at 1 GHz, by path group
     make handoff        # hand-off views of the metal ECO layout and of the 1 GHz grade
+    make power-groups   # workload power of the metal ECO and the grade by instance group, from their sign-off runs
+    make activity       # macro and clock-gate activity of the workload on the RTL, with the flops behind each gate
+    make hold-paths     # hold paths of the main hold-cell groups at one corner (HOLD_PATHS_CORNER)
     make signoff        # all five layouts, their sign-off runs and the project's own checks on each
     make ci             # the CI checks
 
 The test command is `bash .ci/run`, which runs `make ci`: the lock, design,
 bench, coverage and mutants checks of `signoff`, the flow through global
 placement, the equivalence proof of the placed netlist, the early sign-off
-check on the placed DEF, the floorplan and scan checks, the four-state bench,
-the ECO's and the metal ECO's benches on their patched copies (and their new
-cases failing on the build before them), the design and bench checks of
+check on the placed DEF, the floorplan and scan checks, the four-state bench
+(and its z-order cases failing on two broken copies of the RTL), the ECO's and
+the metal ECO's benches on their patched copies (and their new cases failing on
+the build before them), the design and bench checks of
 `signoff` on both copies, and the project's own checks (scan flush, SLVT share,
 four-state reset), each with a bad input that it must fail on. For the 1 GHz
 grade it adds the lock, design and bench checks of `signoff`, the four-state
