@@ -70,7 +70,7 @@ Liberty power as the check does (mW):
      - 0.010
    * - other logic (u_vrf 0.42, u_mem 0.40, u_list 0.24, u_arith 0.18 at 850 MHz)
      - 1.42
-     - 1.67
+     - 1.68
    * - spare gates, ties, fillers, taps
      - 0.008
      - 0.005
@@ -91,8 +91,8 @@ Workload on the RTL, 166,976 ``clk`` edges at 850 MHz (170,978 at 1 GHz):
    :header-rows: 1
 
    * - Macros
-     - Reads per macro
-     - Writes per macro
+     - Reads per macro, 850 MHz
+     - Writes per macro, 850 MHz
      - Idle, 850 MHz
      - Idle, 1 GHz
    * - microcode, ``u_seq/u_ucode0`` and ``u_ucode1``
@@ -109,7 +109,7 @@ Workload on the RTL, 166,976 ``clk`` edges at 850 MHz (170,978 at 1 GHz):
      - 1,876 and 2,256
      - 2,560 and 3,072
      - 97.3% and 96.8%
-     - about 97%
+     - 97.4% and 96.9%
    * - scratch, ``u_lo`` and ``u_hi``
      - 12,858
      - 1,760 (never with a read)

@@ -112,7 +112,8 @@ configurations at commit c0791ff, caught 30 of 30 mutants in every draw and
 19 or 20 of 20 in control logic, the survivor being the equivalent AXI4-Lite
 one, with 99.94% of lines and 99.86% of branches covered (r16). The power and hold-cell reports of run r15 are committed as
 a run record. `make` still rebuilds the five final DEFs unchanged, `signoff
-lock` passes, and CI on a clean clone of CI_COMMIT passed (CI_FIGURES).
+lock` passes, and CI on a clean clone of bd4fa91 passed (32 passed, 0 failed, in
+7.6 minutes).
 
 Open: nothing that a limit or the pending list holds. The weaknesses below
 stay listed.
