@@ -18,6 +18,7 @@ include scripts/reports.mk
 include eco/eco.mk
 include eco/metal/metal.mk
 include fast/fast.mk
+include lp/lp.mk
 
 # microcode image
 ucode:
