@@ -8,19 +8,23 @@ import sys
 
 COUNT = re.compile(
     r"^ACTIVITY (?:"
-    r"(?P<kind>sram|regfile) (?P<macro>\S+) edges (?P<edges>\d+) read (?P<read>\d+) write (?P<write>\d+)"
-    r" both (?P<both>\d+) idle (?P<idle>\d+) unknown (?P<unknown>\d+)(?: we_high (?P<we_high>\d+))?"
+    r"(?P<kind>sram|regfile) (?P<macro>\S+)(?: macro (?P<inside>\S+))? edges (?P<edges>\d+) read (?P<read>\d+)"
+    r" write (?P<write>\d+) both (?P<both>\d+) idle (?P<idle>\d+) unknown (?P<unknown>\d+)"
+    r"(?: we_high (?P<we_high>\d+))?(?P<pins>(?: pin \S+ pulses \d+ open \d+ unknown \d+ xpulses \d+)*)"
     r"|gate (?P<gate>\S+) edges (?P<gate_edges>\d+) open (?P<open>\d+) unknown (?P<gate_unknown>\d+)"
     r" pulses (?P<pulses>\d+)"
     r"|clock (?P<clock>\S+) edges (?P<clock_edges>\d+)"
     r"|end (?P<end>[0-9.]+) ns"
     r")$"
 )
+PIN_COUNT = re.compile(r" pin (\S+) pulses (\d+) open (\d+) unknown (\d+) xpulses (\d+)")
 STATEMENT = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(([^()]*)\)")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
 MACRO_CLOCK_PINS = ("clk", "wclk", "rclk")
+# count fields of the accesses that a clock pin's enable passes
+PIN_ACCESSES = {"clk": ("read", "write", "both"), "wclk": ("write", "both"), "rclk": ("read", "both")}
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 DIVIDER = "u_clkrst.u_lite_gate.u_icg"
 GROUPS = (("u_ucode", "microcode store"), ("u_above", "above-row store"), ("u_col", "collocated store"),
@@ -59,11 +63,21 @@ def read_counts(path):
             fields = match.groupdict()
             if fields["macro"]:
                 name = scope_of(fields["macro"])
+                if bool(fields["inside"]) != bool(fields["pins"]):
+                    fail(f"{path}:{number}: a wrapper's count line needs both the macro's name and its pins: {line}")
+                if fields["inside"]:
+                    name = f"{name}.{fields['inside']}"
                 if name in macros:
                     fail(f"{path}:{number}: second count line for macro {name}")
                 macros[name] = {key: int(fields[key]) if fields[key] is not None else None
                                 for key in ("edges", "read", "write", "both", "idle", "unknown", "we_high")}
                 macros[name]["kind"] = fields["kind"]
+                macros[name]["pins"] = None
+                if fields["pins"]:
+                    macros[name]["pins"] = {
+                        pin: {"pulses": int(pulses), "open": int(opened), "unknown": int(unknown),
+                              "xpulses": int(xpulses)}
+                        for pin, pulses, opened, unknown, xpulses in PIN_COUNT.findall(fields["pins"])}
             elif fields["gate"]:
                 name = scope_of(fields["gate"])
                 if name in gates:
@@ -142,7 +156,7 @@ def read_netlist(path):
             macros[name] = cell
             for pin in MACRO_CLOCK_PINS:
                 if pin in pins:
-                    loads[pins[pin]].append(("macro", name))
+                    loads[pins[pin]].append(("macro", (name, pin)))
 
     if not flops or not gates or not macros:
         fail(f"{path} has {len(flops)} flops, {len(gates)} clock gates and {len(macros)} macros")
@@ -168,12 +182,15 @@ def clock_tree(net, loads, repeater_output):
 
 
 def place_flops(gates, loads, repeater_output):
-    """Clock of every gate and the flops behind each gate and on the clock port."""
+    """Clock of every gate and macro clock pin, and the flops behind each gate and on the clock port.
+
+    A macro clock pin maps to its clock and to the gate in front of it, if any; the clock
+    of a gated pin is the one at the gate's input."""
     root = clock_tree("clk", loads, repeater_output)
     if not root["flop"] and not root["gate"]:
         fail("nothing is reached from the clock port clk through buffers and inverters")
     gate_clock = {name: "clk" for name in root["gate"]}
-    macro_clock = {name: "clk" for name in root["macro"]}
+    macro_clock = {pin: ("clk", None) for pin in root["macro"]}
     behind = {}
     pending = sorted(root["gate"])
     while pending:
@@ -186,8 +203,8 @@ def place_flops(gates, loads, repeater_output):
         for child in tree["gate"]:
             gate_clock[child] = below
             pending.append(child)
-        for macro in tree["macro"]:
-            macro_clock[macro] = below
+        for pin in tree["macro"]:
+            macro_clock[pin] = ("clk_lite", None) if gate == DIVIDER else (gate_clock[gate], gate)
     return root["flop"], behind, gate_clock, macro_clock
 
 
@@ -255,14 +272,55 @@ def main():
         fail(f"clock gate {', '.join(unclocked[:5])} is not reached from clk through buffers and inverters")
 
     # counts add up
+    placements = {count["pins"] is None for count in counts_macros.values()}
+    if len(placements) > 1:
+        fail("the run counts some macros in their wrappers and others at their own pins")
     edges_of = dict(clocks)
-    for name, count in counts_macros.items():
+    clock_pins = collections.defaultdict(dict)
+    for (name, pin), place in macro_clock.items():
+        clock_pins[name][pin] = place
+    for name in sorted(counts_macros, key=natural):
+        count = counts_macros[name]
         total = count["read"] + count["write"] + count["both"] + count["idle"] + count["unknown"]
         if total != count["edges"]:
             fail(f"macro {name}: read, write, both, idle and unknown add up to {total}, not {count['edges']}")
-        clock = macro_clock.get(name)
-        if clock in edges_of and count["edges"] != edges_of[clock]:
-            fail(f"macro {name} counts {count['edges']} edges, but {clock} has {edges_of[clock]}")
+        pins = clock_pins.get(name)
+        if not pins:
+            fail(f"no clock pin of macro {name} is reached from clk through buffers, inverters and gates")
+        gated_pins = sorted((pin, gate) for pin, (_, gate) in pins.items() if gate)
+        if count["pins"] is None and gated_pins:
+            fail(f"macro {name} is counted at its own clock pins, which the netlist puts behind clock gates ("
+                 + ", ".join(f"{pin} behind {gate}" for pin, gate in gated_pins)
+                 + "): a gated pin has edges only in accessed cycles, so the idle cycles are lost; "
+                 "count on the wrapper's clk")
+        for pin, (clock, gate) in sorted(pins.items()):
+            if clock in edges_of and count["edges"] != edges_of[clock]:
+                fail(f"macro {name} counts {count['edges']} edges, but {clock} has {edges_of[clock]}")
+            if count["pins"] is None:
+                continue
+            if pin not in count["pins"]:
+                fail(f"macro {name}: no count of its clock pin {pin}")
+            counted = count["pins"][pin]
+            accesses = sum(count[key] for key in PIN_ACCESSES[pin])
+            if not accesses <= counted["open"] <= accesses + count["unknown"]:
+                fail(f"macro {name}: the enable of {pin} is high on {counted['open']} edges, "
+                     f"against {accesses} accesses")
+            if gate is None and counted["pulses"] != count["edges"]:
+                fail(f"macro {name}: {pin} is on {clock} without a gate in the netlist, but has "
+                     f"{counted['pulses']} edges against {count['edges']}")
+            if gate is not None and counted["pulses"] != counted["open"]:
+                fail(f"macro {name}: {pin} has {counted['pulses']} edges, but its enable is high on "
+                     f"{counted['open']} edges of the wrapper's clk, so gate {gate} is not open on exactly "
+                     "the accessed cycles")
+            if counted["xpulses"] > counted["unknown"]:
+                fail(f"macro {name}: {pin} has {counted['xpulses']} edges to X, but its enable is unknown "
+                     f"on {counted['unknown']} edges only")
+            if gate is not None and counts_gates[gate]["pulses"] != counted["pulses"] + counted["xpulses"]:
+                fail(f"macro {name}: {pin} has {counted['pulses'] + counted['xpulses']} edges, but gate {gate}, "
+                     f"which drives it in the netlist, gives {counts_gates[gate]['pulses']} pulses")
+        extra = sorted(set(count["pins"] or ()) - set(pins))
+        if extra:
+            fail(f"macro {name}: pin {', '.join(extra)} of the run is no clock pin of the netlist's macro")
     for name, count in counts_gates.items():
         if not count["open"] <= count["pulses"] <= count["open"] + count["unknown"]:
             fail(f"gate {name}: {count['pulses']} gated pulses against {count['open']} open edges")
@@ -280,17 +338,48 @@ def main():
 
     # macros
     width = max(len(name) for name in macros)
-    lines.append("SRAM macros, edges of clk (X: enable unknown)")
+    in_wrappers = any(count["pins"] for count in counts_macros.values())
+    counted_on = "the wrappers' clk" if in_wrappers else "clk"
+    lines.append(f"SRAM macros, edges of {counted_on} (X: enable unknown)")
     lines.append(f"  {'group':<17} {'instance':<{width}} {'cell':<19} {'read':>7} {'write':>7} "
                  f"{'rd+wr':>7} {'idle':>7} {'X':>3} {'idle %':>7}")
     order = {group: index for index, (_, group) in enumerate(GROUPS)}
-    for name in sorted(macros, key=lambda item: (order.get(group_of(item), len(order)), natural(item))):
+    ordered = sorted(macros, key=lambda item: (order.get(group_of(item), len(order)), natural(item)))
+    for name in ordered:
         count = counts_macros[name]
         both = str(count["both"]) if count["kind"] == "regfile" else "-"
         lines.append(f"  {group_of(name):<17} {name:<{width}} {macros[name]:<19} {count['read']:>7} "
                      f"{count['write']:>7} {both:>7} {count['idle']:>7} {count['unknown']:>3} "
                      f"{percent(count['idle'], count['edges']):>7.2f}")
     lines.append("")
+
+    # macro clock pins
+    if not in_wrappers:
+        clocks_used = sorted({clock for clock, _ in macro_clock.values()})
+        lines.append(f"Macro clock pins: {len(macro_clock)}, on {' and '.join(clocks_used)} without a clock gate, "
+                     "so the macros are counted at their own pins")
+        lines.append("")
+    else:
+        gate_width = max(len(gate or "none") for _, gate in macro_clock.values())
+        lines.append("Macro clock pins, edges of the wrappers' clk by the pin's enable (X: enable unknown), "
+                     "and the pulses that reach the pin (X pulses left out)")
+        lines.append(f"  {'instance':<{width}} {'pin':<4} {'gate':<{gate_width}} {'open':>7} {'idle':>7} {'X':>3} "
+                     f"{'pulses':>7} {'open %':>7}")
+        pin_edges = 0
+        free_edges = 0
+        for name, pin in sorted(macro_clock, key=lambda item: (ordered.index(item[0]), item[1])):
+            gate = macro_clock[(name, pin)][1]
+            count = counts_macros[name]
+            counted = count["pins"][pin]
+            idle = count["edges"] - counted["open"] - counted["unknown"]
+            pin_edges += counted["pulses"]
+            free_edges += count["edges"]
+            lines.append(f"  {name:<{width}} {pin:<4} {gate or 'none':<{gate_width}} {counted['open']:>7} "
+                         f"{idle:>7} {counted['unknown']:>3} {counted['pulses']:>7} "
+                         f"{percent(counted['open'], count['edges']):>7.2f}")
+        lines.append(f"  {len(macro_clock)} pins, {pin_edges} pulses against {free_edges} edges of the "
+                     f"wrappers' clk ({percent(pin_edges, free_edges):.2f} %)")
+        lines.append("")
 
     # gates
     flop_total = len(flops)
@@ -359,6 +448,9 @@ def main():
         if not compared:
             fail(f"{args.activity} has none of the macro or gate pins")
         lines.append(f"  {compared} pins compared, largest difference {worst:.5f}")
+        lines.append("")
+    else:
+        lines.append("No sign-off activity file given, so the run's shares are not compared with the power check's")
         lines.append("")
 
     text = "\n".join(lines)

@@ -1,10 +1,45 @@
-// Clock-edge counters for the macros and clock gates, bound into their simulation models
+// Clock-edge counters for the macros and clock gates, bound into the models or the macro wrappers
 
-// single-port SRAM macro
-module mvp_activity_sram (
+// clock pin of a macro, against its enable at the edges of the counting clock
+module mvp_activity_pin (
+    input logic clk,
+    input logic enable,
+    input logic pin
+);
+
+    longint open = 0;
+    longint unknown = 0;
+    longint pulses = 0;
+    longint unknown_pulses = 0;
+
+    always @(posedge clk) begin
+        if ($isunknown(enable)) begin
+            unknown++;
+        end else if (enable) begin
+            open++;
+        end
+    end
+
+    // A gate whose latched enable is still unknown passes X, and a rise to X is a posedge too.
+    always @(posedge pin) begin
+        if (pin === 1'b1) begin
+            pulses++;
+        end else begin
+            unknown_pulses++;
+        end
+    end
+
+endmodule
+
+// single-port SRAM macro, counted in the macro itself (MACRO empty) or in its wrapper,
+// where MACRO names the macro's instance
+module mvp_activity_sram #(
+    parameter string MACRO = ""
+) (
     input logic clk,
     input logic ce,
-    input logic we
+    input logic we,
+    input logic pin
 );
 
     longint edges = 0;
@@ -30,18 +65,31 @@ module mvp_activity_sram (
         end
     end
 
+    mvp_activity_pin u_pin (.clk(clk), .enable(ce), .pin(pin));
+
     final begin
-        $display("ACTIVITY sram %m edges %0d read %0d write %0d both 0 idle %0d unknown %0d we_high %0d",
-                 edges, reads, writes, idle, unknown, we_high);
+        if (MACRO == "") begin
+            $display("ACTIVITY sram %m edges %0d read %0d write %0d both 0 idle %0d unknown %0d we_high %0d",
+                     edges, reads, writes, idle, unknown, we_high);
+        end else begin
+            $display("ACTIVITY sram %m macro %s edges %0d read %0d write %0d both 0 idle %0d unknown %0d we_high %0d %s",
+                     MACRO, edges, reads, writes, idle, unknown, we_high,
+                     $sformatf("pin clk pulses %0d open %0d unknown %0d xpulses %0d",
+                               u_pin.pulses, u_pin.open, u_pin.unknown, u_pin.unknown_pulses));
+        end
     end
 
 endmodule
 
-// register file macro, one read and one write port on the same clock
-module mvp_activity_regfile (
+// register file macro, one read and one write port, counted like the SRAM
+module mvp_activity_regfile #(
+    parameter string MACRO = ""
+) (
     input logic clk,
     input logic ren,
-    input logic wen
+    input logic wen,
+    input logic write_pin,
+    input logic read_pin
 );
 
     longint edges = 0;
@@ -66,9 +114,21 @@ module mvp_activity_regfile (
         end
     end
 
+    mvp_activity_pin u_write_pin (.clk(clk), .enable(wen), .pin(write_pin));
+    mvp_activity_pin u_read_pin (.clk(clk), .enable(ren), .pin(read_pin));
+
     final begin
-        $display("ACTIVITY regfile %m edges %0d read %0d write %0d both %0d idle %0d unknown %0d",
-                 edges, reads, writes, both, idle, unknown);
+        if (MACRO == "") begin
+            $display("ACTIVITY regfile %m edges %0d read %0d write %0d both %0d idle %0d unknown %0d",
+                     edges, reads, writes, both, idle, unknown);
+        end else begin
+            $display("ACTIVITY regfile %m macro %s edges %0d read %0d write %0d both %0d idle %0d unknown %0d %s %s",
+                     MACRO, edges, reads, writes, both, idle, unknown,
+                     $sformatf("pin wclk pulses %0d open %0d unknown %0d xpulses %0d", u_write_pin.pulses,
+                               u_write_pin.open, u_write_pin.unknown, u_write_pin.unknown_pulses),
+                     $sformatf("pin rclk pulses %0d open %0d unknown %0d xpulses %0d", u_read_pin.pulses,
+                               u_read_pin.open, u_read_pin.unknown, u_read_pin.unknown_pulses));
+        end
     end
 
 endmodule
