@@ -23,9 +23,26 @@ mkdir -p "$work" "$(dirname "$table")"
 work=$(cd "$work" && pwd)
 rm -rf "$work/run" "$work"/*.log "$work"/*.txt "$work"/*.f
 
+# Macro counters in the models, or in the wrappers where a macro clock pin is fed by anything
+# but its module's clk: a gated pin sees accesses only. ACTIVITY_COUNTERS overrides the choice.
+counters=${ACTIVITY_COUNTERS:-$(python3 - "$design" 2>&1 <<'EOF'
+import json, re, sys
+gated = False
+for path in json.load(open(sys.argv[1]))["files"]:
+    for body in re.findall(r"\bfake\w+\s+\w+\s*\((.*?)\);", open(path).read(), re.S):
+        gated |= any(net != "clk" for net in re.findall(r"\.[wr]?clk\s*\(\s*(\w+)\s*\)", body))
+print("wrappers" if gated else "models")
+EOF
+)}
+case $counters in
+    models|wrappers) ;;
+    *) echo "activity FAIL: macro counters '$(tail -n 1 <<< "$counters")', not models or wrappers"; exit 1 ;;
+esac
+
 # Sources, data links and the workload run from the design file, with the counters and their top
 python3 tools/bench_setup.py "$design" "$work" workload --extra tests/activity/mvp_activity_monitor.sv \
-    --extra tests/activity/mvp_activity_top.sv --top mvp_activity_top > "$work/setup.txt" 2>&1
+    --extra tests/activity/mvp_activity_$counters.sv --extra tests/activity/mvp_activity_top.sv \
+    --top mvp_activity_top > "$work/setup.txt" 2>&1
 if [ $? -ne 0 ] || [ "$(wc -l < "$work/runs.txt")" -ne 1 ]; then
     echo "activity FAIL: no single workload run in $design: $(tail -n 1 "$work/setup.txt")"
     exit 1
@@ -52,7 +69,7 @@ if [ $status -ne 0 ]; then
     exit 1
 fi
 grep '^ACTIVITY ' "$work/run.log" > "$work/counts.txt"
-echo "activity: $run: $(grep -c '^ACTIVITY ' "$work/counts.txt") count lines in $seconds s"
+echo "activity: $run: $(grep -c '^ACTIVITY ' "$work/counts.txt") count lines in $seconds s, macro counters in the $counters"
 
 # Table
 python3 scripts/activity_table.py --counts "$work/counts.txt" --log "$work/run.log" --netlist "$netlist" \

@@ -79,7 +79,7 @@ bench-zorder-bad:
 
 ACTIVITY_DIR ?= build/activity
 ACTIVITY_REPORTS ?= build/reports
-ACTIVITY_BUILDS ?= metal fast
+ACTIVITY_BUILDS ?= metal fast lp
 ACTIVITY_THREADS ?= 1
 ACTIVITY_DESIGN_metal ?= build/metal/design.json
 ACTIVITY_NETLIST_metal ?= build/metal/flow/6_final.v
@@ -87,9 +87,15 @@ ACTIVITY_SIGNOFF_metal ?= build/signoff/mvp_metal/activity/activity.tcl
 ACTIVITY_DESIGN_fast ?= build/fast/design.json
 ACTIVITY_NETLIST_fast ?= build/fast/final/6_final.v
 ACTIVITY_SIGNOFF_fast ?= build/signoff/mvp_fast/activity/activity.tcl
+# Until the revision has a layout, pass its synthesized netlist (build/lp/synth/mvp_top.v) as
+# ACTIVITY_NETLIST_lp and an empty ACTIVITY_SIGNOFF_lp; the table then states that it makes no
+# comparison with the power check.
+ACTIVITY_DESIGN_lp ?= build/lp/design.json
+ACTIVITY_NETLIST_lp ?= build/lp/final/6_final.v
+ACTIVITY_SIGNOFF_lp ?= build/signoff/mvp_lp/activity/activity.tcl
 export ACTIVITY_THREADS
 
-.PHONY: activity activity-bad
+.PHONY: activity activity-bad activity-gated-bad
 
 activity:
 	@$(foreach build,$(ACTIVITY_BUILDS),bash tools/activity.sh $(ACTIVITY_DESIGN_$(build)) \
@@ -124,3 +130,48 @@ activity-bad:
 	    { echo "activity-bad: the table failed without naming the missing verdict"; exit 1; }
 	@test ! -e $(ACTIVITY_DIR)/bad/table.txt || { echo "activity-bad: a table was written"; exit 1; }
 	@echo "activity-bad: failed as expected"
+
+# The revision's run with the counters of the released kind, on the macros' own clock pins,
+# where the gates pass only the accessed cycles. Then a copy of its RTL whose 64-bit SRAM
+# gates also open in the cycle after each read, so that the pins see more edges than accesses.
+# The table must refuse both and name the cause.
+ACTIVITY_GATED_BAD := $(ACTIVITY_DIR)/gated_bad
+ACTIVITY_GATED_BAD_MACRO := u_mem.u_col.g_half[0].g_half0.u_col_mv0.u_macro
+
+activity-gated-bad:
+	@rm -rf $(ACTIVITY_GATED_BAD)
+	@mkdir -p $(ACTIVITY_GATED_BAD)
+	@if ACTIVITY_COUNTERS=models bash tools/activity.sh $(ACTIVITY_DESIGN_lp) $(ACTIVITY_NETLIST_lp) \
+	        $(ACTIVITY_GATED_BAD)/pins/table.txt $(ACTIVITY_GATED_BAD)/pins > $(ACTIVITY_GATED_BAD)/pins.txt 2>&1; then \
+	    cat $(ACTIVITY_GATED_BAD)/pins.txt; \
+	    echo "activity-gated-bad: the table took counts from the gated clock pins"; exit 1; \
+	fi
+	@cat $(ACTIVITY_GATED_BAD)/pins.txt
+	@grep -q '^activity: .* macro counters in the models$$' $(ACTIVITY_GATED_BAD)/pins.txt && \
+	    grep -q '^activity FAIL: macro .* is counted at its own clock pins, which the netlist puts behind clock gates' \
+	        $(ACTIVITY_GATED_BAD)/pins.txt || \
+	    { echo "activity-gated-bad: the counts from the gated pins did not fail on those pins"; exit 1; }
+	@test ! -e $(ACTIVITY_GATED_BAD)/pins/table.txt || { echo "activity-gated-bad: a table was written"; exit 1; }
+	@python3 -c 'import json, os, shutil, sys; \
+	    design = json.load(open(sys.argv[1])); folder = sys.argv[2]; \
+	    rtl = os.path.dirname(design["files"][0]); shutil.copytree(rtl, folder); \
+	    move = lambda path: folder + path[len(rtl):] if path == rtl or path.startswith(rtl + "/") else path; \
+	    design["files"] = [move(path) for path in design["files"]]; \
+	    design["inc"] = [move(path) for path in design["inc"]]; \
+	    design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(ACTIVITY_DESIGN_lp) $(ACTIVITY_GATED_BAD)/gate/rtl $(ACTIVITY_GATED_BAD)/gate/design.json
+	@patch -s -p0 -d $(ACTIVITY_GATED_BAD)/gate < tests/cases/activity_gate_after_read.patch || \
+	    { echo "activity-gated-bad: tests/cases/activity_gate_after_read.patch no longer applies"; exit 1; }
+	@if bash tools/activity.sh $(ACTIVITY_GATED_BAD)/gate/design.json $(ACTIVITY_NETLIST_lp) \
+	        $(ACTIVITY_GATED_BAD)/gate/table.txt $(ACTIVITY_GATED_BAD)/gate/run > $(ACTIVITY_GATED_BAD)/gate.txt 2>&1; then \
+	    cat $(ACTIVITY_GATED_BAD)/gate.txt; \
+	    echo "activity-gated-bad: the table took gates open beyond the accesses"; exit 1; \
+	fi
+	@cat $(ACTIVITY_GATED_BAD)/gate.txt
+	@grep -q '^activity: .* macro counters in the wrappers$$' $(ACTIVITY_GATED_BAD)/gate.txt && \
+	    grep -qF 'activity FAIL: macro $(ACTIVITY_GATED_BAD_MACRO): clk has ' $(ACTIVITY_GATED_BAD)/gate.txt && \
+	    grep -q 'is not open on exactly the accessed cycles$$' $(ACTIVITY_GATED_BAD)/gate.txt || \
+	    { echo "activity-gated-bad: the gates open after reads did not fail at $(ACTIVITY_GATED_BAD_MACRO)"; exit 1; }
+	@test ! -e $(ACTIVITY_GATED_BAD)/gate/table.txt || { echo "activity-gated-bad: a table was written"; exit 1; }
+	@echo "activity-gated-bad: failed as expected"
