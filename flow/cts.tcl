@@ -19,8 +19,39 @@ set_routing_layers -clock M5-M7
 # SRAM clock pins
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead
 # of the registers. They come off the clock now and go onto the register tree below.
+# With the setting macro_clock_gates (off unless a layout's settings turn it on), each macro
+# clock pin stays on the gate in front of it, and the gate's clock input comes off the clock
+# instead; the gate then goes onto the register tree below, driving its pin through a clock
+# buffer. A pin driven other than by a clock gate of its own stops the stage.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+set macro_clock_gates [expr {[info exists macro_clock_gates] && $macro_clock_gates}]
 set sram_clock_pins [sram_clock_pins]
-foreach iterm $sram_clock_pins { $iterm disconnect }
+if {$macro_clock_gates} {
+    set pins_by_gate {}
+    foreach iterm $sram_clock_pins {
+        set net [$iterm getNet]
+        set gate [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+        set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "macro clock gates: $pin_name is not driven by a clock gate"
+        }
+        set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+        if {[llength $loads] != 1} {
+            error "macro clock gates: the gate [$gate getName] of $pin_name drives [llength $loads] pins"
+        }
+        dict set pins_by_gate $gate [list $iterm]
+    }
+    foreach gate [dict keys $pins_by_gate] { [$gate findITerm CLK] disconnect }
+    puts "macro clock gates: [dict size $pins_by_gate] gates taken off the clock, each with its macro clock pin"
+} else {
+    foreach iterm $sram_clock_pins { $iterm disconnect }
+}
 
 # Clock cells
 # From the south-west pin the far registers sit nine or ten buffer stages deep, which in
@@ -63,13 +94,6 @@ proc ungated_tree_nets {block} {
     return $nets
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return NULL
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set times {}
@@ -79,14 +103,31 @@ foreach pin [clock_registers clk] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set tree_nets [lrange [ungated_tree_nets $block] 1 end]
+if {$macro_clock_gates} {
+    # Clock arrival at each tree net's driver, from which a tap's result is predicted
+    set tree_arrivals {}
+    foreach net $tree_nets {
+        set time [pin_latency [sta::db_to_sta_pin [[driver_of $net] findITerm Y]] clk slow]
+        if {$time ne ""} { dict set tree_arrivals $net $time }
+    }
+}
 set sram_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set sram_candidates 8
+if {![info exists sram_candidates]} { set sram_candidates 8 }
 
 set sram_buffer_offset [expr {round(($macro_halo + 1.0) * $dbu)}]
 set index 0
 set pins_by_sram {}
-foreach iterm $sram_clock_pins { dict lappend pins_by_sram [$iterm getInst] $iterm }
-dict for {inst iterms} $pins_by_sram {
+if {$macro_clock_gates} {
+    # Each gate is a group of its own: its macro clock pin, driven through a buffer, and the
+    # gate beside the buffer, whose clock input takes the tap. The tap then counts the
+    # gate's delay and the buffer's.
+    dict for {gate iterms} $pins_by_gate { dict set pins_by_sram $gate $iterms }
+} else {
+    foreach iterm $sram_clock_pins { dict lappend pins_by_sram [$iterm getInst] $iterm }
+}
+set lead [expr {[info exists sram_clock_lead] ? $sram_clock_lead : 0.0}]
+dict for {group iterms} $pins_by_sram {
+    set inst [[lindex $iterms 0] getInst]
     set box [[lindex $iterms 0] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -100,34 +141,77 @@ dict for {inst iterms} $pins_by_sram {
     set buffer [odb::dbInst_create $block $sram_buffer_master "${name}_buffer"]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
+    if {$macro_clock_gates} {
+        # gate -> buffer -> pin; the gate stands beside the buffer, away from the macro
+        set gate $group
+        set gate_net [[lindex $iterms 0] getNet]
+        foreach iterm $iterms { $iterm disconnect }
+        [$buffer findITerm A] connect $gate_net
+        set spacing [expr {round(0.5 * $dbu)}]
+        if {$buffer_x < [$macro_box xMin]} {
+            set gate_x [expr {$buffer_x - $spacing - [[$gate getMaster] getWidth]}]
+        } else {
+            set gate_x [expr {$buffer_x + [[$buffer getMaster] getWidth] + $spacing}]
+        }
+        $gate setLocation $gate_x $pin_y
+        $gate setPlacementStatus PLACED
+        set tap_input [$gate findITerm CLK]
+    } else {
+        set tap_input [$buffer findITerm A]
+    }
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms { $iterm connect $net }
     $buffer setLocation $buffer_x $pin_y
     $buffer setPlacementStatus PLACED
+    lassign [[$tap_input getInst] getLocation] tap_x tap_y
 
     set ranked {}
     foreach candidate $tree_nets {
         lassign [[driver_of $candidate] getLocation] x y
-        lappend ranked [list [expr {abs($x - $buffer_x) + abs($y - $pin_y)}] $candidate]
+        lappend ranked [list [expr {abs($x - $tap_x) + abs($y - $tap_y)}] $candidate]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    if {$macro_clock_gates} {
+        # The gate and its buffer put a macro pin about two stages below its tap, so the
+        # nearest nets, mostly leaves, would clock it late. The nearest net gives the delay
+        # from a tap's driver to the pin; with it, every net's result is predicted, and the
+        # best predicted, a little wire counted, are tried.
+        set nearest [lindex $ranked 0 1]
+        $tap_input connect $nearest
+        estimate_parasitics -placement
+        set offset [expr {[pin_latency [sta::db_to_sta_pin [lindex $iterms 0]] clk slow] - [dict get $tree_arrivals $nearest]}]
+        $tap_input disconnect
+        set predicted {}
+        foreach entry $ranked {
+            lassign $entry distance candidate
+            if {![dict exists $tree_arrivals $candidate]} continue
+            set gap [expr {[dict get $tree_arrivals $candidate] + $offset - $register_mean + $lead}]
+            lappend predicted [list [expr {abs($gap) + 0.1 * $distance / double($dbu)}] $distance $candidate]
+        }
+        set ranked [lmap entry [lsort -real -index 0 $predicted] { lrange $entry 1 2 }]
     }
     set best ""
-    foreach entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_candidates - 1}]] {
+    foreach entry [lrange $ranked 0 [expr {$sram_candidates - 1}]] {
         lassign $entry distance candidate
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect $candidate
+        if {[$tap_input getNet] ne "NULL"} { $tap_input disconnect }
+        $tap_input connect $candidate
         estimate_parasitics -placement
         set gap [expr {[pin_latency [sta::db_to_sta_pin [lindex $iterms 0]] clk slow] - $register_mean}]
-        if {$best eq "" || abs($gap) < abs($best_gap)} {
+        if {$best eq "" || abs($gap + $lead) < abs($best_gap + $lead)} {
             set best $candidate
             set best_gap $gap
             set best_distance $distance
         }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
-    puts [format "sram clock: %s on %s, %.1f um away, %+.1f ps from the registers' mean" [$inst getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}] $best_gap]
+    $tap_input disconnect
+    $tap_input connect $best
+    if {$macro_clock_gates} {
+        puts [format "sram clock: %s through %s on %s, %.1f um away, %+.1f ps from the registers' mean" \
+            "[$inst getName]/[[[lindex $iterms 0] getMTerm] getName]" [$group getName] [$best getName] [expr {$best_distance / double($dbu)}] $best_gap]
+    } else {
+        puts [format "sram clock: %s on %s, %.1f um away, %+.1f ps from the registers' mean" [$inst getName] \
+            [$best getName] [expr {$best_distance / double($dbu)}] $best_gap]
+    }
 }
 
 # Constraints with the tree

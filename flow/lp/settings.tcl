@@ -8,3 +8,5 @@
 # the registers' mean arrival at SS.
 set macro_clock_gates 1
 set sram_clock_lead 0.0
+# Taps tried for each gate: the ungated tree nets with the best predicted arrival
+set sram_candidates 6
