@@ -123,3 +123,105 @@ lp-equivalence: lp-synth lp-netlist
 	    -- bash $(CHECK_EQUIVALENCE) $(LP_SRC)/rtl/files.f $(LP_FINAL_DIR)/6_final.v $(LP_SYNTH_DIR)/stages \
 	       $(LP_DIR)/equiv $(THREADS)
 	@grep -E 'Verdict' $(LP_DIR)/equiv/equivalence.log | sed 's/.*Verdict/Verdict/'
+
+# The project's own checks on the revision: equivalence, scan flush, SLVT share, reset from X,
+# the four-state bench, the floorplan's utilization, the macro clock gates, worst paths, hold
+# cells and the clock tree with the macro pins behind their gates.
+LP_CHECKS_DIR := $(LP_DIR)/checks
+LP_REPORTS_DIR := $(LP_DIR)/reports
+.PHONY: lp-checks lp-utilization lp-utilization-bad lp-macro-gates lp-macro-gates-bad
+
+# Starting utilization against 52% of the fixed outline; the bad case holds it to 50%.
+LP_UTILIZATION := 52.0
+lp-utilization: lp-floorplan
+	@python3 scripts/start_utilization.py $(LP_FLOW_DIR)/logs/2_floorplan.log --max $(LP_UTILIZATION)
+
+lp-utilization-bad: lp-floorplan
+	@if python3 scripts/start_utilization.py $(LP_FLOW_DIR)/logs/2_floorplan.log --max 50.0; then \
+	    echo "lp-utilization-bad: the check passed a ceiling of 50%"; exit 1; \
+	fi
+	@echo "lp-utilization-bad: failed as expected"
+
+# Every macro clock pin behind its own gate, on the revision's final layout unless
+# MACRO_GATES_DB names another. The bad case reads the frozen design's placed layout, whose
+# macro clock pins hang on the clock net.
+MACRO_GATES_DB ?= $(LP_FINAL_DIR)/6_final.odb
+lp-macro-gates:
+	@mkdir -p $(LP_CHECKS_DIR)/macro_gates
+	@MACRO_GATES_DB=$(MACRO_GATES_DB) MACRO_GATES_REPORT=$(LP_CHECKS_DIR)/macro_gates/report.txt \
+	    timeout 600 $(LAYOUT) scripts/macro_gates.tcl > $(LP_CHECKS_DIR)/macro_gates/log.txt 2>&1; \
+	status=$$?; grep -E '^macro-gates (PASS|FAIL)' $(LP_CHECKS_DIR)/macro_gates/log.txt || \
+	    { tail -n 5 $(LP_CHECKS_DIR)/macro_gates/log.txt; echo "macro-gates FAIL: no verdict (exit $$status)"; exit 1; }; \
+	grep -q '^macro-gates PASS' $(LP_CHECKS_DIR)/macro_gates/log.txt && [ $$status -eq 0 ]
+
+lp-macro-gates-bad: place
+	@mkdir -p $(LP_CHECKS_DIR)/macro_gates_bad
+	@if $(MAKE) --no-print-directory lp-macro-gates MACRO_GATES_DB=$(FLOW_DIR)/3_place.odb \
+	        LP_CHECKS_DIR=$(LP_CHECKS_DIR)/macro_gates_bad > $(LP_CHECKS_DIR)/macro_gates_bad/result.txt 2>&1; then \
+	    echo "lp-macro-gates-bad: the check passed the frozen design's ungated macro clock pins"; exit 1; \
+	fi
+	@grep -E '^macro-gates FAIL' $(LP_CHECKS_DIR)/macro_gates_bad/result.txt
+	@grep -q '^FAIL u_seq\\/u_ucode0\\/u_macro/clk: driven from the clk port through 0 buffer(s), with no gate' \
+	        $(LP_CHECKS_DIR)/macro_gates_bad/macro_gates/report.txt && \
+	    echo "lp-macro-gates-bad: failed as expected"
+
+lp-checks: lp lp-netlist
+	status=0; \
+	$(MAKE) lp-equivalence || status=1; \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(LP_CHECKS_DIR) SCAN_NETLIST=$(LP_FINAL_DIR)/6_final.v \
+	    SCAN_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(LP_FINAL_DIR)/6_final.v RESET_RTL=$(LP_SRC)/rtl \
+	    DESIGN=$(LP_DIR)/design.json || status=1; \
+	$(MAKE) lp-utilization lp-macro-gates || status=1; \
+	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(LP_FINAL_DIR) REPORTS_DIR=$(LP_REPORTS_DIR) \
+	    CHECKS_DIR=$(LP_CHECKS_DIR) LAYOUT="$(LP_LAYOUT)" || status=1; \
+	$(MAKE) clock-checks CLOCK_DB=$(LP_FINAL_DIR)/6_final.odb CHECKS_DIR=$(LP_CHECKS_DIR) LAYOUT="$(LP_LAYOUT)" || status=1; \
+	exit $$status
+
+# Hand-off views of the revision, beside those of the metal ECO and the grade
+LP_HANDOFF_DIR ?= build/handoff_lp
+.PHONY: lp-handoff
+lp-handoff: lp-gds
+	mkdir -p $(LP_HANDOFF_DIR)
+	$(STAGE) $(LP_HANDOFF_DIR)/slow.stamp $(LP_HANDOFF_DIR)/slow.log \
+	    "$(LP_HANDOFF_DIR)/mvp_top_slow.lib $(LP_HANDOFF_DIR)/mvp_top.lef $(LP_HANDOFF_DIR)/mvp_top.v" \
+	    -- $(LP_FINAL_DIR)/6_final.odb $(LP_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(LP_SCRIPTS) \
+	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(LP_HANDOFF_DIR) FLOW_DIR=$(LP_FINAL_DIR) $(LP_LAYOUT) flow/handoff.tcl
+	$(STAGE) $(LP_HANDOFF_DIR)/fast.stamp $(LP_HANDOFF_DIR)/fast.log "$(LP_HANDOFF_DIR)/mvp_top_fast.lib" \
+	    -- $(LP_FINAL_DIR)/6_final.odb $(LP_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(LP_SCRIPTS) \
+	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(LP_HANDOFF_DIR) FLOW_DIR=$(LP_FINAL_DIR) $(LP_LAYOUT) flow/handoff.tcl
+	cp $(LP_FINAL_DIR)/6_final.gds $(LP_HANDOFF_DIR)/mvp_top.gds
+	python3 scripts/handoff_sdc.py --sdc $(LP_SDC) --late $(LP_HANDOFF_DIR)/clock_latency_slow.txt \
+	    --early $(LP_HANDOFF_DIR)/clock_latency_fast.txt --output $(LP_HANDOFF_DIR)/mvp_top_func.sdc
+	python3 scripts/handoff_sdc.py --sdc constraints/mvp_shift.sdc --late $(LP_HANDOFF_DIR)/clock_latency_slow.txt \
+	    --early $(LP_HANDOFF_DIR)/clock_latency_fast.txt --output $(LP_HANDOFF_DIR)/mvp_top_shift.sdc
+	{ echo "# scan_en = 1 shifts every chain, at 200 MHz at most. Every scan flop has only an inverted"; \
+	  echo "# output, so a bit inverts at each stage of a chain."; \
+	  grep '^chain' $(LP_FLOW_DIR)/scan_chains.txt; } > $(LP_HANDOFF_DIR)/mvp_top_scan_chains.txt
+	@ls -l $(LP_HANDOFF_DIR)
+
+# make handoff builds the revision's views too.
+handoff: lp-handoff
+
+# Slack at the enables of the revision's new clock gates (those not in the tape-out's
+# netlist), grouped by kind and unit: on the placed trial with each new gate's clock pin
+# LP_GATE_LEAD ps ahead of its load, and on the tree stage's database.
+LP_GATE_LEAD ?= 50
+LP_KNOWN_GATES := $(LP_REPORTS_DIR)/tapeout_gates.txt
+.PHONY: lp-enable-paths
+$(LP_KNOWN_GATES): $(METAL_DIR)/synth/mvp_top.v
+	@mkdir -p $(LP_REPORTS_DIR)
+	sed -n 's/^ *ICG[A-Za-z0-9_]* \\\?\([^ ]*\) *(.*/\1/p' $< > $@
+	@test -s $@ || { echo "lp-enable-paths: no clock gate found in $<"; rm -f $@; exit 1; }
+
+define lp_enable_paths
+ENABLE_DB=$(1) ENABLE_REPORT=$(LP_REPORTS_DIR)/$(2).txt ENABLE_KNOWN=$(LP_KNOWN_GATES) ENABLE_LEAD=$(3) \
+    timeout 1800 $(LP_LAYOUT) scripts/enable_paths.tcl > $(LP_REPORTS_DIR)/$(2).log 2>&1 \
+    || { tail -n 5 $(LP_REPORTS_DIR)/$(2).log; echo "enable-paths FAIL: $(1)"; exit 1; }
+endef
+lp-enable-paths: $(LP_KNOWN_GATES) lp-place
+	@$(call lp_enable_paths,$(LP_FLOW_DIR)/3_place.odb,enable_paths_place,$(LP_GATE_LEAD))
+	@sed -n '1,/^$$/p;/^group/,/^$$/p' $(LP_REPORTS_DIR)/enable_paths_place.txt
+	@if [ -f $(LP_FLOW_DIR)/4_cts.odb ]; then \
+	    $(call lp_enable_paths,$(LP_FLOW_DIR)/4_cts.odb,enable_paths_cts,0); \
+	    sed -n '1,/^$$/p;/^group/,/^$$/p' $(LP_REPORTS_DIR)/enable_paths_cts.txt; \
+	fi
