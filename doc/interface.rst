@@ -419,6 +419,207 @@ A first access in the cycle after a reset ends is served normally: a record
 offered on ``ed_`` is taken once ``ed_ready`` is high, and a Lite access is
 accepted once ``lite_live`` and the ready are high.
 
+Clock gates of the low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power revision ``mvp_lp`` (release 1.3, patches in ``lp/``) has the
+ports, the cycle-by-cycle behaviour and the results of the metal ECO build. It
+saves power by not clocking what would not change. Every macro clock pin and
+every large register group that loads only under an enable sits behind a clock
+gate (``mvp_clock_gate``, an ICGx1 cell), and a microcode read opens only the
+bank that it reads. A gate passes a rising edge of ``clk`` when its enable is
+high in the cycle that ends with that edge. Its test enable is ``scan_en``, so
+in shift every gate is open and every flop shifts on ``clk`` as before. Scan
+and the shift-mode constraints are unchanged.
+
+The 16 macros have 18 clock pins, each behind a gate of its own in the macro's
+wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock pin
+     - Enable
+     - Macros
+   * - ``u_macro_gate``
+     - ``clk``
+     - ``ce``
+     - microcode ``u_seq/u_ucode0`` and ``u_ucode1``, above-row store
+       ``u_mem/u_nbr/g_bank*/u_above_mv*`` and ``u_above_mode*``, collocated
+       store ``u_mem/u_col/g_half*/u_col_mv*`` and ``u_col_mode*``
+   * - ``u_write_gate``
+     - ``wclk``
+     - ``wen``
+     - scratch register files ``u_mem/u_scratch/u_lo`` and ``u_hi``
+   * - ``u_read_gate``
+     - ``rclk``
+     - ``ren``
+     - the same two register files
+
+The macros' Liberty views charge energy on every clock edge whatever the
+enable, which cost 41.2 mW of the tape-out's 88.7 mW on the workload at TT
+(run r15). Behind the gates this power follows the access rate. A macro still
+behaves at its wrapper's ports exactly as before, because the models act on an
+edge only when ``ce`` (``wen`` for the write clock, ``ren`` for the read clock)
+is high, a write changes only the array, and the read data at the macro output
+is held while the enable is low. An edge that a gate removes is one on which
+the macro would have done nothing. The wrappers' capture registers keep their
+own gates on ``clk``.
+
+The microcode banks save more. In the tape-out every fetch or AXI4-Lite read
+opened both banks and the sequencer picked one at the output. The revision
+opens only the bank of ``base_addr[8]``, and both banks only while a branch
+resolves. This is exact, because the address at the pins is ``taken ?
+target_q : base_addr`` and ``taken`` is ``resolving`` AND the branch outcome.
+Outside branch resolution ``taken`` is 0, the address is ``base_addr``, and the
+bank read is the bank opened. While a branch resolves the target's bank is
+known too late for an enable, so both banks open as before. The output is
+chosen by a registered copy of the address bit (``macro_bank`` and
+``capture_bank`` for fetches, ``lite_macro_bank`` and ``lite_capture_bank``
+for Lite reads), so the held data of a closed bank is never selected. A Lite
+write opens only the bank that it writes, as before. On the workload
+``u_ucode1``, which no supplied program uses, is now clocked on 7.8% of the
+edges (branch resolution) instead of 32.3%.
+
+The registers below load only under an enable and sat on ``clk`` without a
+gate in the tape-out. Each group now has a gate whose enable is exactly its
+load condition, and the hold multiplexers in front of its flops are gone. A
+group that is also cleared at reset or at a start has the clear in its
+enable, so its registers change in the same cycles as before. Flop counts are
+those that synthesis keeps, and the last column is the share of ``clk`` edges
+that the gate passes on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Open
+   * - ``u_mem/u_gather/u_prepare_gate``
+     - ``issue_*`` but ``issue_valid``
+     - 116
+     - ``prepare`` (a ``GATHER`` in decode)
+     - 31.3%
+   * - ``u_mem/u_nbr/u_store_load_gate``
+     - ``store_mv``, ``store_mode``, ``store_intra``, ``store_x``,
+       ``store_y``, ``store_w_m1``, ``store_h_m1``, ``above_group_last``,
+       ``above_lo``, ``above_hi``, ``scr_x0``, ``scr_x1``, ``scr_y1``,
+       ``scr_ox0``, ``scr_ox1``, ``scr_has3``, ``scr_has5``
+     - 131
+     - ``store_load`` (a ``STORE`` in decode, stores idle)
+     - 4.1%
+   * - ``u_mem/u_nbr/u_seed_load_gate``
+     - ``seed_x0``, ``seed_row_ok``, ``seed_left_ok``, ``seed_corner_ok``
+     - 13
+     - ``seed_load``
+     - 0.2%
+   * - ``u_mem/u_port_load_gate``
+     - ``port_kind``, ``port_base``, ``port_offset``
+     - 50
+     - ``port_load``
+     - 0.3%
+   * - ``u_mem/u_address_gate``
+     - ``mp_req_addr``
+     - 24
+     - ``port_addressing``
+     - 0.1%
+   * - ``u_axi/g_wbuf[0].u_gate``, ``g_wbuf[1].u_gate``
+     - ``wbuf[0]``, ``wbuf[1]``
+     - 96 each
+     - ``wbuf_push`` and ``wbuf_write_ptr`` naming the entry
+     - 3.8% each
+   * - ``u_axi/u_w_data_gate``
+     - ``w_data_q``
+     - 96
+     - ``w_load``
+     - 7.7%
+   * - ``u_axi/u_burst_gate``
+     - ``burst_addr``
+     - 24
+     - ``request`` or ``next_address``
+     - 0.8%
+   * - ``u_axi/u_address_gate``
+     - ``address_q``
+     - 24
+     - ``next_address``
+     - 0.7%
+   * - ``u_axi/u_index_gate``
+     - ``r_index``
+     - 8
+     - ``request`` or ``r_fire``
+     - 3.6%
+   * - ``u_seq/u_pu_gate``
+     - ``rec`` fields of a PU record (``x`` to ``mvd1_y``)
+     - 100
+     - ``rec_pop`` of a PU record
+     - 1.8%
+   * - ``u_seq/u_ctu_gate``
+     - ``rec.x0``, ``rec.ctu_row``, ``rec.fill_index``
+     - 36
+     - ``rec_pop`` of a CTU record
+     - 0.1%
+   * - ``u_seq/u_index_gate``
+     - ``rec.row_index``, ``rec.wb_index``
+     - 32
+     - ``rec_pop`` of a CTU or end record
+     - 0.1%
+   * - ``u_seq/u_flags_gate``
+     - ``flags``
+     - 16
+     - ``rst``, ``started`` or ``rec_pop``
+     - 1.9%
+   * - ``u_seq/u_mask_gate``
+     - ``pair_mask``
+     - 28
+     - ``rst``, ``started`` or a ``SETMASK`` issuing
+     - 0.02%
+   * - ``u_seq/u_operand_gate`` (of the tape-out)
+     - adds ``use_equal``, ``invert``, ``simple_result``, ``target_q``,
+       ``target_next_q``
+     - 21 more
+     - ``branch_issue``
+     - 7.8%
+   * - ``u_rec/u_header_gate``
+     - ``header_q``
+     - 41
+     - ``beat_valid`` and not ``header_valid``
+     - 1.9%
+   * - ``u_lite/u_piece_gate``
+     - ``rd_piece_data``
+     - 32
+     - ``rd_busy`` and ``ucode_rd_done``
+     - 0
+   * - ``u_out/u_sequence_gate``
+     - ``sequence_number``
+     - 8
+     - ``rst``, ``start`` or ``push``
+     - 1.7%
+   * - ``u_out/u_sent_gate``
+     - ``sent``
+     - 16
+     - ``rst``, ``start`` or ``moved``
+     - 1.7%
+
+That is 20 new gates in front of 1,008 flops. Every register keeps its name.
+An ungated flop cost about 1.05 uW of clock power on the workload in r15, so
+these gates save about 1.0 mW at TT. The 558 ``clk`` flops left on no gate load
+in every cycle (pipeline stages, counters, state and valid bits), are the reset
+synchronizers and the divider, or form groups of fewer than eight. The
+fetch address ``fetch_pc`` (9 flops) stays ungated because its load condition
+contains the branch decision, which is kept off every clock enable.
+
+In four-state simulation an unknown enable gives an unknown gated clock. The
+macro models treat an edge with an unknown enable as they treat an unknown
+chip enable (the array or the read data becomes unknown), so nothing is
+hidden that was seen before. The gather, STORE, SEED and memory-port gates
+decode the microword in decode, which is unknown from power-on until the
+microcode capture registers are first loaded. Their registers may load in
+those cycles, where before they kept their unknown power-on values. Their
+values count only once an operation that they belong to has issued.
+
 Microword
 ---------
 
