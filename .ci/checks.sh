@@ -104,6 +104,28 @@ check fast-equivalence make fast-place-equivalence
 check path-groups-bad make path-groups-bad
 check fast-bench make bench-4state DESIGN=build/fast/design.json CHECKS_DIR=build/fast/checks
 
+# the low-power revision: its copy's design file and bench in the sign-off command, its flow
+# through global placement and the early sign-off check on its placed DEF (both in the
+# background), its bench in the four-state simulator, the placed netlist against its RTL,
+# its starting utilization, its macro clock pins behind their own gates, the enable paths
+# of its new gates, and the workload's macro activity on its gated clocks, with bad cases
+check lp-src make lp-src
+echo "=== lp-function: signoff run signoff/mvp_lp.toml --only lock,design,bench (in the background)"
+signoff run signoff/mvp_lp.toml --only lock,design,bench --out build/signoff/ci-lp > build/ci/lp-function.log 2>&1 &
+lp_function_job=$!
+check lp-place make lp-place
+echo "=== lp-early: make lp-early (in the background)"
+make lp-early > build/ci/lp-early.log 2>&1 &
+lp_early_job=$!
+check lp-utilization make lp-utilization
+check lp-utilization-bad make lp-utilization-bad
+check lp-macro-gates make lp-macro-gates MACRO_GATES_DB=build/lp/flow/3_place.odb
+check lp-macro-gates-bad make lp-macro-gates-bad
+check lp-enable-paths make lp-enable-paths
+check lp-equivalence make lp-place-equivalence
+check lp-bench make bench-4state DESIGN=build/lp/design.json CHECKS_DIR=build/lp/checks
+check lp-activity-bad make activity-gated-bad ACTIVITY_NETLIST_lp=build/lp/synth/mvp_top.v
+
 # constraints and taps on the placed DEF
 check early make early
 
@@ -123,6 +145,12 @@ tail -n 5 build/ci/fast-function.log
 wait "$fast_early_job"
 report fast-early $?
 tail -n 5 build/ci/fast-early.log
+wait "$lp_function_job"
+report lp-function $?
+tail -n 5 build/ci/lp-function.log
+wait "$lp_early_job"
+report lp-early $?
+tail -n 5 build/ci/lp-early.log
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

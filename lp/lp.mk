@@ -202,23 +202,23 @@ lp-handoff: lp-gds
 # make handoff builds the revision's views too.
 handoff: lp-handoff
 
-# Slack at the enables of the revision's new clock gates (those not in the tape-out's
-# netlist), grouped by kind and unit: on the placed trial with each new gate's clock pin
-# LP_GATE_LEAD ps ahead of its load, and on the tree stage's database.
+# Slack at the enables of the revision's new clock gates (those not in the frozen netlist,
+# whose 186 gates the ECOs kept), grouped by kind and unit: on the placed trial with each new
+# gate's clock pin LP_GATE_LEAD ps ahead of its load, and on the tree stage's database.
 LP_GATE_LEAD ?= 50
 LP_KNOWN_GATES := $(LP_REPORTS_DIR)/tapeout_gates.txt
-.PHONY: lp-enable-paths
-$(LP_KNOWN_GATES): $(METAL_DIR)/synth/mvp_top.v
+.PHONY: lp-enable-paths lp-known-gates
+lp-known-gates: synth
 	@mkdir -p $(LP_REPORTS_DIR)
-	sed -n 's/^ *ICG[A-Za-z0-9_]* \\\?\([^ ]*\) *(.*/\1/p' $< > $@
-	@test -s $@ || { echo "lp-enable-paths: no clock gate found in $<"; rm -f $@; exit 1; }
+	@sed -n 's/^ *ICG[A-Za-z0-9_]* \\\?\([^ ]*\) *(.*/\1/p' $(NETLIST) > $(LP_KNOWN_GATES)
+	@test -s $(LP_KNOWN_GATES) || { echo "lp-enable-paths: no clock gate found in $(NETLIST)"; exit 1; }
 
 define lp_enable_paths
 ENABLE_DB=$(1) ENABLE_REPORT=$(LP_REPORTS_DIR)/$(2).txt ENABLE_KNOWN=$(LP_KNOWN_GATES) ENABLE_LEAD=$(3) \
     timeout 1800 $(LP_LAYOUT) scripts/enable_paths.tcl > $(LP_REPORTS_DIR)/$(2).log 2>&1 \
     || { tail -n 5 $(LP_REPORTS_DIR)/$(2).log; echo "enable-paths FAIL: $(1)"; exit 1; }
 endef
-lp-enable-paths: $(LP_KNOWN_GATES) lp-place
+lp-enable-paths: lp-known-gates lp-place
 	@$(call lp_enable_paths,$(LP_FLOW_DIR)/3_place.odb,enable_paths_place,$(LP_GATE_LEAD))
 	@sed -n '1,/^$$/p;/^group/,/^$$/p' $(LP_REPORTS_DIR)/enable_paths_place.txt
 	@if [ -f $(LP_FLOW_DIR)/4_cts.odb ]; then \
