@@ -64,15 +64,18 @@ worst-paths:
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	echo "worst-paths: tables in $(REPORTS_DIR)/worst_paths.txt"
 
-# Workload power by instance group, from a sign-off run's power check, for the metal ECO
-# and the 1 GHz grade
+# Workload power by instance group, from a sign-off run's power check, for the metal ECO,
+# the 1 GHz grade and the low-power revision
 POWER_SIGNOFF_metal ?= build/signoff/mvp_metal
 POWER_DEF_metal ?= build/metal/flow/6_final.def
 POWER_LIMITS_metal ?= signoff/mvp.limits.toml
 POWER_SIGNOFF_fast ?= build/signoff/mvp_fast
 POWER_DEF_fast ?= build/fast/final/6_final.def
 POWER_LIMITS_fast ?= signoff/mvp_fast.limits.toml
-POWER_BUILDS ?= metal fast
+POWER_SIGNOFF_lp ?= build/signoff/mvp_lp
+POWER_DEF_lp ?= build/lp/final/6_final.def
+POWER_LIMITS_lp ?= signoff/mvp_lp.limits.toml
+POWER_BUILDS ?= metal fast lp
 
 .PHONY: power-groups power-groups-bad
 
