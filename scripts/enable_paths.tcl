@@ -59,7 +59,7 @@ proc slack_ps {pin side} {
 proc kind_and_unit {name} {
     set kind [expr {[regexp {u_(macro|write|read)_gate/u_icg$} $name] ? "macro gate" : "register gate"}]
     set parts [split $name /]
-    set unit [join [lrange $parts 0 [expr {[lindex $parts 0] eq "u_mem" ? 1 : 0}]] /]
+    set unit [join [lrange $parts 0 [expr {[lindex $parts 0] eq "u_mem" && [llength $parts] > 3 ? 1 : 0}]] /]
     list $kind $unit
 }
 
