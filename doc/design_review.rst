@@ -483,3 +483,76 @@ reached, M1.
        ``zorder_av1_own_program_ctu_16``, ``zorder_av1_own_program_ctu_32``,
        ``zorder_avc_program``; ``make bench-zorder-bad``; the grade's draw in
        run r16
+
+Release 1.3: the low-power revision
+-----------------------------------
+
+The plan of the low-power revision ``mvp_lp`` and its locked limits were
+reviewed against the requirements and the landed design. Five findings, P1 to
+P5, were taken into the plan, the limits and the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The tree stage takes every macro clock pin off the clock and hangs it
+       on a buffer of its own on the free-running tree. A gate in front of
+       ``u_seq/u_ucode0/u_macro`` would be left driving nothing, the pin would
+       be back on the free-running clock, and power would stay at about
+       88.7 mW.
+     - high
+     - The tree stage's setting ``macro_clock_gates`` (on in
+       ``flow/lp/settings.tcl`` only): each pin stays behind its gate, the gate's
+       clock input comes off the clock and takes the tap, and the gate drives
+       the pin through a clock buffer. The stage stops on a pin that is not
+       driven by a gate of its own.
+     - ``make lp-macro-gates`` on the final layout (18 of 18 pins behind their
+       own gates, r18) and ``lp-macro-gates-bad`` (fails on the frozen design's
+       placed layout, 18 of 18 pins on the clock net); the frozen layout's
+       tree stage rebuilt byte for byte, and the five released DEFs rebuilt
+       unchanged in the release run r19
+   * - P2
+     - A bare ICGx2 into a 25 fF macro clock pin gives about 86 ps of slew at
+       TT against sign-off's 60 ps, and about 34 ps more delay than the
+       BUFx6f of the released layouts.
+     - medium
+     - Gate, then a BUFx6f beside it, then the pin. The tap is chosen with the
+       arrival at the pin, both delays counted, against the registers' mean.
+     - sign-off's electrical and clocks items on the revision (r18); the clock
+       checks' insertion and skew with the macro pins behind their gates (r18)
+   * - P3
+     - With ideal clocks a gate's clock pin and its macro's are both at 0, so
+       an enable looks better than in the layout, where the gate leads by its
+       own and its buffer's delay. Taking the bank bit from ``taken ?
+       target_q : base_addr`` would put the branch decision on the microcode
+       gates' enables.
+     - medium
+     - The bank enable uses ``resolving`` and ``base_addr[8]``, never
+       ``taken``. The trial gives each new gate's clock pin a latency of
+       -50 ps at placement and is timed again after the tree.
+     - the enable-path report of trial r17 (every new gate, at placement and
+       after the tree); sign-off's timing on the revision (r18)
+   * - P4
+     - A goal of 55 mW would pass with the microcode pair, one scratch
+       register file or two above-row macros left ungated.
+     - medium
+     - The locked goal is 52.0 mW, which one ungated macro clock pin
+       (2.29 mW) breaks.
+     - sign-off's power goal on the revision (r18)
+   * - P5
+     - The activity counters count on the macros' own clock pins. Behind the
+       gates every counted edge is an access, so every macro would read 0%
+       idle and a register file's writes would be lost on ``rclk``, while the
+       table still passed.
+     - medium
+     - For a design with gated macro clocks the counters count on the
+       wrappers' free-running ``clk``, both register-file ports on it, and the
+       table checks that each pin pulses on exactly its accessed cycles.
+     - ``make activity`` on the revision (r18); ``make activity-gated-bad``
+       (counts on the gated pins, and gates open after reads, both refused)

@@ -10,6 +10,7 @@
 source flow/settings.tcl
 set_thread_count $thread_count
 source flow/corners.tcl
+source flow/reports.tcl
 read_db $::env(ENABLE_DB)
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
@@ -63,6 +64,35 @@ proc kind_and_unit {name} {
     list $kind $unit
 }
 
+# After the tree, each macro gate's lead: the clock arrival at its macro pin less that at
+# the gate's clock pin, through the buffer between them
+proc macro_pin_of {inst} {
+    set net [[$inst findITerm GCLK] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} { return $iterm }
+            if {[string match BUF* [[$load getMaster] getName]]} { set next [[$load findITerm Y] getNet] }
+        }
+        set net [expr {[info exists next] ? $next : "NULL"}]
+        unset -nocomplain next
+    }
+    return NULL
+}
+set leads {}
+if {$tree} {
+    foreach inst $gates {
+        set pin [macro_pin_of $inst]
+        if {$pin eq "NULL"} continue
+        set at_gate [pin_latency [sta::db_to_sta_pin [$inst findITerm CLK]] clk slow]
+        set at_pin [pin_latency [sta::db_to_sta_pin $pin] clk slow]
+        if {$at_gate ne "" && $at_pin ne ""} {
+            dict set leads [string map {\\ ""} [$inst getName]] [format %.1f [expr {$at_pin - $at_gate}]]
+        }
+    }
+}
+
 set rows {}
 set groups {}
 set unknown 0
@@ -93,12 +123,17 @@ foreach key [lsort [dict keys $groups]] {
     lappend lines [format "%-44s %6d %12s %12s" $key $count $worst_setup $worst_hold]
 }
 lappend lines ""
-lappend lines [format "%-80s %10s %10s" gate setup hold]
+lappend lines [format "%-80s %10s %10s %10s" gate setup hold "lead, SS"]
 foreach row [lsort -real -index 3 [lmap row $rows { if {[lindex $row 3] eq ""} { lreplace $row 3 3 1e9 } else { set row } }]] {
     lassign $row name kind unit setup hold
     if {$setup == 1e9} { set setup "untimed" }
     if {$hold eq ""} { set hold "untimed" }
-    lappend lines [format "%-80s %10s %10s" $name $setup $hold]
+    set lead_text [expr {[dict exists $leads $name] ? [dict get $leads $name] : ""}]
+    lappend lines [format "%-80s %10s %10s %10s" $name $setup $hold $lead_text]
+}
+if {[dict size $leads]} {
+    set values [dict values $leads]
+    lappend lines [format "macro gates' lead at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 if {$unknown} {
     lappend lines "enable-paths FAIL: $unknown of [llength $gates] enables untimed"
