@@ -180,3 +180,13 @@ each run stands beside this table.
      - 
      - 
      - unchanged
+   * - ``r17_lp_trial``
+     - 5905b3c, the revision's RTL
+     - global placement and the tree stage, enable paths of the 38 new gates
+     - 82,237 after synthesis, 99,320 after the tree stage
+     - -29.6 (placed, ideal clocks); +5.1 (tree stage)
+     - -80.4
+     - -16.4 (tree stage, before the routed repair)
+     - 
+     - 
+     - 16,143
