@@ -24,12 +24,14 @@ include lp/lp.mk
 ucode:
 	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
 
-# Sign-off of the frozen layout, the ECO, the spare base, the metal ECO, the 1 GHz grade and
-# the low-power revision, each followed by the project's own checks on it. SIGNOFF_ARGS passes options to the sign-off command (--record
-# for a recorded run).
+# Sign-off of the low-power revision, then of the frozen layout, the ECO, the spare base, the
+# metal ECO and the 1 GHz grade, each followed by the project's own checks on it; the newest
+# layout goes first, so that a fault in it shows early. SIGNOFF_ARGS passes options to the
+# sign-off command (--record for a recorded run).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-SIGNOFF_ORDER := mvp:frozen-checks mvp_eco:eco-checks mvp_spare:spare-checks mvp_metal:metal-checks mvp_fast:fast-checks mvp_lp:lp-checks
+SIGNOFF_ORDER := mvp_lp:lp-checks mvp:frozen-checks mvp_eco:eco-checks mvp_spare:spare-checks mvp_metal:metal-checks \
+    mvp_fast:fast-checks
 signoff: gds final-netlist eco eco-netlist spare spare-netlist metal metal-netlist fast fast-netlist lp lp-netlist
 	status=0; \
 	for entry in $(SIGNOFF_ORDER); do \
