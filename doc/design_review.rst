@@ -516,7 +516,7 @@ P5, were taken into the plan, the limits and the work.
        own gates, r18) and ``lp-macro-gates-bad`` (fails on the frozen design's
        placed layout, 18 of 18 pins on the clock net); the frozen layout's
        tree stage rebuilt byte for byte, and the five released DEFs rebuilt
-       unchanged in the release run r19
+       unchanged in the release run r18
    * - P2
      - A bare ICGx2 into a 25 fF macro clock pin gives about 86 ps of slew at
        TT against sign-off's 60 ps, and about 34 ps more delay than the

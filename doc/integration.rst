@@ -376,6 +376,51 @@ layouts and built both sets of views; the grade's SDCs assume mean clock
 arrivals of 314.8 ps on ``clk`` and 310.2 ps on ``clk_lite`` at SS, 211.4 ps and
 208.4 ps at FF.
 
+Release 1.3: the low-power revision
+-----------------------------------
+
+The low-power revision ``mvp_lp`` takes the same slot as the metal ECO layout
+and the grade: the same outline, ports, pin placement and pin order, the same
+SRAMs, and the same behaviour at every port, cycle by cycle, at 850 MHz. It
+runs the release 1.1 program image and the same SDCs. Inside, every macro
+clock pin sits behind a clock gate of its own, enabled by the macro's chip
+enable (or ``wen`` and ``ren`` for the scratch register files), the
+microcode's second bank is read only when addressed or while a branch
+resolves, and 1,008 more flops sit behind 20 register gates. In shift every
+gate is open. For the SoC the differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Metal ECO layout
+     - Low-power revision
+   * - ``clk``, ``clk_lite``, external delays
+     - 850 MHz, 425 MHz; 470, 530, 600 and 1175 ps
+     - the same
+   * - cycles per PU (workload, mixed row)
+     - 29.93, 41.58
+     - the same
+   * - power on the workload at TT
+     - 88.7 mW
+     - 48.2 mW (1.97 mW of it on the macros' clock pins)
+   * - macro clock edges on the workload
+     - every cycle on all 18 pins
+     - 4.75% of the free-running edges
+   * - static IR drop, VDD / VSS
+     - 1.77% / 1.69%
+     - 1.33% / 1.35%
+   * - hold cells
+     - 2,171
+     - 1,506
+
+The macros see clock edges only in the cycles that access them, so a memory
+compiler's views that charge power on every edge now see far fewer. The
+requirements' IR assumption (each macro read every cycle) is kept for the
+drop analysis. ``make lp-handoff`` (and ``make handoff``) write the
+revision's views into ``build/handoff_lp``, with the same files as the metal
+ECO's.
+
 Hand-off views
 --------------
 
