@@ -419,7 +419,10 @@ compiler's views that charge power on every edge now see far fewer. The
 requirements' IR assumption (each macro read every cycle) is kept for the
 drop analysis. ``make lp-handoff`` (and ``make handoff``) write the
 revision's views into ``build/handoff_lp``, with the same files as the metal
-ECO's.
+ECO's. Release 1.3 is commit b7bcb33: its release run (r18) signed off all six
+layouts and built the three sets of views; the revision's SDCs assume mean
+clock arrivals of 304.2 ps on ``clk`` and 300.5 ps on ``clk_lite`` at SS,
+201.4 ps and 199.5 ps at FF.
 
 Hand-off views
 --------------

@@ -190,3 +190,13 @@ each run stands beside this table.
      - 
      - 
      - 16,143
+   * - ``r18_release13``
+     - b7bcb33
+     - release 1.3: all six layouts built and signed off, recorded
+     - 102,121 (the revision); the five released layouts unchanged
+     - +20.4 (sign-off, SS, the revision)
+     - 0
+     - +8.3 (FF, the revision)
+     - 0
+     - 0
+     - 16,339 (the revision)

@@ -68,6 +68,29 @@ mvp_fast,setup_slack_ns,0.044124
 mvp_fast,synth_cells,81371
 mvp_fast,timed_endpoints,83452
 mvp_fast,wire_length_um,1.38874e+06
+mvp_lp,bench_cycles_per_pu,29.93
+mvp_lp,bench_cycles_per_pu_av1,63.73
+mvp_lp,bench_cycles_per_pu_avc_spatial,56.82
+mvp_lp,bench_cycles_per_pu_avc_temporal,59.11
+mvp_lp,bench_cycles_per_pu_hevc_amvp,54.48
+mvp_lp,bench_cycles_per_pu_hevc_merge,28.59
+mvp_lp,bench_lanes,8
+mvp_lp,bench_mixed_cycles_per_pu,41.58
+mvp_lp,cell_area_um2,16339
+mvp_lp,core_area_um2,46770.7
+mvp_lp,cycles_per_pu_at_8_lanes,29.93
+mvp_lp,die_area_um2,47728.9
+mvp_lp,excepted_endpoints,18
+mvp_lp,exceptions,8
+mvp_lp,hold_slack_ns,0.00834
+mvp_lp,max_delays_ns,2.4704
+mvp_lp,multicycles,3
+mvp_lp,period_ns,1.176
+mvp_lp,power_mw,48.232
+mvp_lp,setup_slack_ns,0.020438
+mvp_lp,synth_cells,82221
+mvp_lp,timed_endpoints,83304
+mvp_lp,wire_length_um,1.41691e+06
 mvp_metal,bench_cycles_per_pu,29.93
 mvp_metal,bench_cycles_per_pu_av1,63.73
 mvp_metal,bench_cycles_per_pu_avc_spatial,56.82
