@@ -47,7 +47,9 @@ its goal of 52.0 mW), then the five layouts of release 1.2, each identical to
 its earlier build, with the project's own checks passing on each. `make
 handoff` then wrote the views of the metal ECO layout, the grade and the
 revision. CI on a clean clone of 514a684, whose code and checks the release
-commit carries, passed (44 passed, 0 failed, in 10.6 minutes).
+commit carries, passed (44 passed, 0 failed, in 10.6 minutes), and so did a
+clean clone of b66ef62, which records the release run (44 passed, 0 failed, in
+9.0 minutes).
 
 **After release 1.2** the bench has a `zorder` test for the gather's left-column
 availability, which catches the grade's surviving mutant and every inversion of
