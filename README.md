@@ -49,7 +49,7 @@ handoff` then wrote the views of the metal ECO layout, the grade and the
 revision. CI on a clean clone of 514a684, whose code and checks the release
 commit carries, passed (44 passed, 0 failed, in 10.6 minutes), and so did a
 clean clone of b66ef62, which records the release run (44 passed, 0 failed, in
-9.0 minutes).
+9.0 minutes), and of 11a9a87 (44 passed, 0 failed, in 9.0 minutes).
 
 **After release 1.2** the bench has a `zorder` test for the gather's left-column
 availability, which catches the grade's surviving mutant and every inversion of
@@ -206,6 +206,9 @@ Weaknesses, listed rather than missed:
   simulation the gather, STORE, SEED and port gates see an unknown enable for
   about 9,700 cycles after power-on, until the microcode capture registers
   first load; results are unchanged.
+- `lp/lp.mk` repeats the stage rules of `fast/fast.mk` with the revision's
+  folders and stage runner, as `fast/fast.mk` repeats those of `flow/flow.mk`;
+  one shared rule set could serve the variants.
 - `flow/metal.tcl` names the gather's issue registers by their enable-flop
   names, which the revision's gated registers no longer carry, so a metal ECO
   on the revision would need that script adapted.
