@@ -129,7 +129,7 @@ Reset sequence
 
 1. Hold ``rst_n`` and ``lite_rst_n`` low together for at least eight ``clk``
    cycles with ``clk`` running. This is the power-on reset. The AXI4-Lite
-   handshake outputs are low from the third ``clk`` edge.
+   handshake outputs are low from the fourth ``clk`` edge.
 2. Release both, in either order or together. ``clk_lite`` starts, and the
    AXI4-Lite port accepts accesses once its stretched reset has run (about
    ten ``clk`` cycles).

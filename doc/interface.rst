@@ -387,11 +387,12 @@ edges 1 to 4 is in flight, and they are low from edge 5 on.
    * - ``rst_n`` and ``lite_rst_n`` both low (power-on)
      - The divider is held, so ``clk_lite`` stops. Every register with a reset
        takes it. ``lite_live`` is 0, which holds ``s_axil_awready``,
-       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low once the third
-       edge that samples both pins low has passed (two synchronizer stages and
-       the register). Every other control output (valids, readies, ``WLAST``,
-       ``WSTRB``, ``lite_phase``) is known once the fourth has passed. The SoC
-       must apply this at power-on for at least eight ``clk`` cycles.
+       ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low once the fourth
+       edge that samples both pins low has passed (two synchronizer stages, the
+       domain reset register and ``lite_live``). Every other control output
+       (valids, readies, ``WLAST``, ``WSTRB``, ``lite_phase``) is known from
+       the same edge on. The SoC must apply this at power-on for at least eight
+       ``clk`` cycles.
    * - ``rst_n`` alone
      - The sequencer stops (``STATUS.run`` 0) and in-flight PUs are dropped:
        the record FIFO, the result FIFO and all unit pipelines are emptied.
@@ -664,7 +665,9 @@ decode, until every condition below holds:
 At issue each operation reads its source registers and takes a copy of the
 record fields that it uses, so a later ``RECV`` does not change it. Each
 destination register is pending from issue until its result is written, and a
-word can read it in the cycle after. Results may come back out of order.
+word can read it in the cycle after. A word that uses a result of latency ``L``
+therefore issues ``L`` + 1 cycles after its producer at the earliest. Results
+may come back out of order.
 A word in which two slots name the same destination is a word error: the
 sequencer halts and sets ``STATUS`` bit 2, as it does for an op code that is
 not listed.

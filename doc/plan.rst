@@ -47,7 +47,7 @@ of ``LANES`` candidate lanes, 96 bits each.
    * - arithmetic unit
      - B
      - temporal and spatial scaling with the reciprocal table, MVD add
-     - 3, 1
+     - 5 + max(k, 1), 1
    * - list unit
      - C
      - pairwise prune with compaction, sort by weight, median, fill, select,
@@ -105,8 +105,8 @@ bit for each vector register. All of a word's resources are checked in
 parallel, and the word issues whole or waits. Pending bits are set at issue for
 every destination and cleared by the write-back, and a word waits while any of
 its sources or destinations is pending. Checking destinations matters because
-completion is out of order: a three-cycle ``SCALE`` into ``V1`` followed by a
-one-cycle ``MVDADD`` into ``V1`` would otherwise end with the older value.
+completion is out of order: a ``SCALE`` into ``V1`` followed by a one-cycle
+``MVDADD`` into ``V1`` would otherwise end with the older value.
 
 Neighbour stores
 ----------------
@@ -212,11 +212,12 @@ Throughput
 The target is at most 40 cycles per PU, averaged over a CTU of small partitions
 with 8-candidate lists, at ``LANES`` = 8. The HEVC merge path of the workload
 needs about a dozen issuing words per PU. The longest dependent chain is the
-gather (4), scaling (3), prune (2), fill (1), select (1) and send (1), about 12
-cycles, plus the ``STORE`` that the next PU's gather waits for, and the branches
-on the record type. The programs overlap the next PU's ``RECV`` with the tail of
-the current one. The measured figure is printed by the testbench's workload run
-and recorded in ``runs/``.
+gather, scaling, prune, fill, select and send, at the latencies of
+``interface.rst``, plus the ``STORE`` that the next PU's gather waits for, and
+the branches on the record type. The programs overlap the next PU's ``RECV``
+with the tail of the current one. The testbench's workload run measures the
+figures, which are recorded in ``runs/`` and given in ``integration.rst``
+(Throughput).
 
 Size
 ----
