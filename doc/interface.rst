@@ -249,6 +249,7 @@ Registers
 The registers sit on the AXI4-Lite port. Accesses are 32 bits wide, and
 ``WSTRB``, ``AWPROT`` and ``ARPROT`` are ignored. Reads of unmapped addresses return 0 with SLVERR, and
 writes to them, or to read-only registers, change nothing and return SLVERR.
+Bits outside the listed fields are ignored on write and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -264,20 +265,21 @@ writes to them, or to read-only registers, change nothing and return SLVERR.
      - 0
      - [0] ``run``. Writing 1 while stopped copies the configuration
        registers into the core and starts the sequencer at ``START_PC``.
-       Writing 0 asks the sequencer to stop at its next ``RECV``, and
-       writing 1 again before that ``RECV`` withdraws the request. A write
-       of 1 while the sequencer is still stopping (waiting for its units)
-       starts nothing, although ``CTRL`` then reads 1: software waits for
-       ``STATUS`` bit 0 to fall before it starts the core again. Reads give
-       the last value written.
+       A start takes the records already in the FIFO, and only a reset of
+       the core empties it. Writing 0 asks the sequencer to stop at its next
+       ``RECV``, and writing 1 again before that ``RECV`` withdraws the
+       request. A write of 1 while the sequencer is still stopping (waiting
+       for its units) starts nothing, although ``CTRL`` then reads 1:
+       software waits for ``STATUS`` bit 0 to fall before it starts the core
+       again. Reads give the last value written.
    * - 0x004
      - ``STATUS``
      - RO
      - 0
      - [0] running, [1] halted by ``HALT``, [2] word error, [3] AXI4 read
        error, [4] AXI4 write error, [5] bank conflict, [6] core in reset,
-       [31:16] results sent since the last start, modulo 65536. Bits 1 to 5
-       and the count clear at each start.
+       [31:16] results that have moved on ``mc_`` since the last start,
+       modulo 65536. Bits 1 to 5 and the count clear at each start.
    * - 0x008
      - ``START_PC``
      - RW
@@ -355,9 +357,8 @@ A read accepted in the last cycles before a core reset reaches the core is
 still answered, either with the stored piece and OKAY or, when the reset cut
 the memory read, with data 0 and SLVERR. The stored word does not change.
 
-Staged pieces survive an AXI4-Lite reset only if the write of piece 3 follows
-it. A core reset does not clear them. A load therefore always writes all four
-pieces of a word in order.
+An AXI4-Lite reset leaves the staged pieces as they are. A core reset does not
+clear them. A load therefore always writes all four pieces of a word in order.
 
 Clocks and resets
 -----------------
@@ -391,18 +392,22 @@ edges 1 to 4 is in flight, and they are low from edge 5 on.
        edge that samples both pins low has passed (two synchronizer stages, the
        domain reset register and ``lite_live``). Every other control output
        (valids, readies, ``WLAST``, ``WSTRB``, ``lite_phase``) is known from
-       the same edge on. The SoC must apply this at power-on for at least eight
-       ``clk`` cycles.
+       the same edge on. Both pins low at any time make a power-on reset,
+       which the SoC holds for at least eight ``clk`` cycles. It ends AXI4
+       transfers without their handshakes, so the SoC resets its AXI4 side
+       with it.
    * - ``rst_n`` alone
      - The sequencer stops (``STATUS.run`` 0) and in-flight PUs are dropped:
        the record FIFO, the result FIFO and all unit pipelines are emptied.
-       ``ed_ready`` and ``mc_valid`` are low. Microcode, the configuration
-       copies, the neighbour stores, the collocated store and scratch keep
-       their contents. The AXI4 manager stops issuing addresses, sends the W
-       beats that it owes with ``WSTRB`` = 0 up to ``WLAST``, and accepts and
-       discards the R and B responses still owed. A W beat first offered at
-       edges 1 to 4 may still carry its strobes; from edge 5 on they are 0. After the reset the core
-       waits for a ``CTRL.run`` write.
+       ``ed_ready`` and ``mc_valid`` are low. ``STATUS`` bits 1 to 5 and the
+       count clear. Microcode, the configuration copies, the neighbour stores
+       and scratch keep their contents, and the collocated store keeps its
+       contents along with its choice of the half in use. The AXI4 manager
+       stops issuing addresses, sends the W beats that it owes with ``WSTRB``
+       = 0 up to ``WLAST``, and accepts and discards the R and B responses
+       still owed. A W beat first offered at edges 1 to 4 may still carry its
+       strobes; from edge 5 on they are 0. After the reset the core waits for
+       a ``CTRL.run`` write.
    * - ``lite_rst_n`` alone
      - The AXI4-Lite registers return to their reset values, and any access in
        progress is lost. The core keeps running the current program with its
@@ -762,16 +767,21 @@ Control field
    * - 3
      - ``RECV``
      - Take the next record from the FIFO. If ``CTRL.run`` has been cleared,
-       stop instead, once all units are idle.
+       stop instead, once all units are idle, and the other slots of its
+       word still issue.
    * - 4
      - ``SETMASK m``
-     - Load the prune pair mask with ``m = [27:0]``.
+     - Load the prune pair mask with ``m = [27:0]``. A ``PRUNE`` in the
+       same word uses the mask from before it.
    * - 5
      - ``HALT``
      - Stop once all units are idle, and set ``STATUS`` bit 1.
    * - 6
      - ``SYNC``
      - Wait until all units are idle and nothing is pending.
+
+Kinds 7 to 15 are a word error. A ``RECV`` or ``HALT`` that stops also waits
+for the memory port's transfers to end.
 
 The slots of a ``RECV`` word see the record fields from before the record is
 taken.
@@ -805,7 +815,7 @@ Record flags, from the last record taken: 0 type is PU, 1 type is CTU, 2 type is
 End, 3 ``merge``, 4 ``use0``, 5 ``use1``, 6 ``fill``, 7 ``swap``, 8 ``flush``,
 9 ``row_load``, 10 ``row_save``, 11 ``intra``, 12 ``ctu_row`` is 0, 13 ``X0``
 is 0. Flags 8 and 10 come from CTU and End records. A flag of a field that the
-record's type does not have reads 0.
+record's type does not have reads 0. Flag 2 is 1 for type 3 only.
 Before the first ``RECV`` after a start all flags are 0.
 
 An End record also updates ``row_index`` and ``wb_index`` of the record copy,
@@ -975,7 +985,8 @@ A ``GATHER`` names up to four positions. ``(x, y)`` is the PU's top-left unit,
    * - 31
      - ``ZERO``
      - 
-     - available, zero MVs, ``use0`` = 1, all other mode bits 0
+     - available, zero MVs, ``use0`` = 1, all other mode bits 0, ``td0`` and
+       ``td1`` included
 
 A position ``(u, v)`` is available when its stored unit is and:
 
@@ -996,17 +1007,19 @@ A ``CORNER`` lane is available exactly when its above-left entry is, because
 
 Each above-row bank, the above-left store and scratch give one read to one
 ``GATHER``, and the collocated half two (one for ``COL_BR`` and one for
-``COL_CTR``). Lanes that name the same unit share a read. When two lanes need
-different units of one bank or of scratch, the lower lane gets it, the higher
-lane is unavailable, and ``STATUS`` bit 5 is set. At an x that is a multiple of
+``COL_CTR``). Lanes that name the same unit share a read. Only a lane whose
+position passes the availability rules claims its bank or scratch read, and it
+does so whatever its stored unit holds. When two lanes need different units of
+one bank or of scratch, the lower lane gets it, the higher lane is unavailable,
+and ``STATUS`` bit 5 is set. At an x that is a multiple of
 4, the skewed bank map keeps ``ABOVE_0`` to ``ABOVE_3`` in different banks, and
 ``B``, ``B0`` and ``B1`` of a PU up to 4 units wide. Wider PUs can put two of
 them in one bank (``B`` and ``B1`` of a PU 8 units wide, for example), and so
 can ``B1`` and an ``ABOVE_k`` code, so a program gathers such pairs apart.
 
-A spatial lane gets ``td0`` = 2 (the AV1 weight) and ``td1`` = 0, and
-``col`` = 0. A collocated lane gets ``col`` = 1 and the stored ``td0`` and
-``td1``.
+A spatial lane other than ``ZERO`` gets ``td0`` = 2 (the AV1 weight) and
+``td1`` = 0, and ``col`` = 0. A collocated lane gets ``col`` = 1 and the stored
+``td0`` and ``td1``.
 
 Same-CU partner rules
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1136,7 +1149,12 @@ Vector operations
 -----------------
 
 ``imm`` bits are named inside each operation. ``rec`` is the copy of the PU
-record and CTU record taken at issue.
+record and CTU record taken at issue. A lane field that no rule sets is
+undefined and may show in results and write-back data: the MV and ``ref`` of a
+list that the lane does not use, the ``lt`` and ``td`` bits after ``SCALE``,
+``lt``, ``col``, ``intra`` and ``td`` of ``SELECT`` amvp and pair results and of
+``MEDIAN`` results, ``td`` of scratch entries 0 to 63 for a list that the PU
+does not use, and mode bits [31:16] of scratch entries 64 to 127.
 
 Slot A
 ~~~~~~
@@ -1169,7 +1187,9 @@ with RRESP other than OKAY writes an unavailable entry and sets ``STATUS`` bit 3
 1024 wb_index``, bits [127:96] zero.
 
 ``ROWLOAD`` (op 7): reads 32 beats from ``ROW_BASE + 512 row_index`` into
-scratch 64 to 95. ``ROWSAVE`` (op 8): writes scratch 96 to 127 there.
+scratch 64 to 95. A beat with RRESP other than OKAY writes an unavailable entry
+and sets ``STATUS`` bit 3, as for ``COLFILL``. ``ROWSAVE`` (op 8): writes
+scratch 96 to 127 there.
 
 A BRESP other than OKAY sets ``STATUS`` bit 4.
 
@@ -1190,7 +1210,7 @@ AVC, 2 AV1). Lanes that the mode does not apply to are copied.
   distances differ it is scaled with ``td = DIST[list][ref]`` and ``tb =
   DIST[L][t]``. The lane then uses list ``L`` alone with ``ref`` = ``t``.
 * AVC direct, for lanes with ``col``: ``mv0`` = the scaled collocated MV,
-  ``mv1`` = ``mv0 - mvCol``, both lists used with references 0.
+  ``mv1`` = ``mv0 - mvCol`` modulo 2^16, both lists used with references 0.
 
 A long-term collocated MV, or a ``td`` of 0, is copied without scaling (and in
 direct mode gives ``mv1`` = 0). Scaling follows the standard field:
@@ -1224,7 +1244,8 @@ by availability and then by weight, both descending. Other lanes are copied.
 ``FILLZ vd, va`` (op 3): every unavailable lane below ``imm[3:0]`` becomes
 available with zero MVs, using the lists in ``imm[5:4]``. With ``imm[6]`` = 1
 both references are the count of lanes filled before it, limited to the number
-of references minus one, else 0.
+of references minus one, else 0. The other mode bits of a filled lane, ``td0``
+and ``td1`` included, are 0.
 
 ``SELECT vd, va, vb`` (op 4): lane 0 of ``vd`` gets, by ``imm[1:0]``:
 
