@@ -136,9 +136,9 @@ Reset sequence
 3. Load the microcode (four 32-bit pieces per word, in order), write the
    configuration and distance registers, then write ``CTRL.run`` = 1.
 
-Either reset alone may be applied at any time afterwards: ``rst_n`` stops the
-core and drains the AXI4 manager, ``lite_rst_n`` resets the registers while the
-core goes on.
+Either reset alone may be applied at any time afterwards, held low for at least
+four ``clk`` cycles: ``rst_n`` stops the core and drains the AXI4 manager,
+``lite_rst_n`` resets the registers while the core goes on.
 
 Records and memory
 ------------------

@@ -407,13 +407,15 @@ edges 1 to 4 is in flight, and they are low from edge 5 on.
        = 0 up to ``WLAST``, and accepts and discards the R and B responses
        still owed. A W beat first offered at edges 1 to 4 may still carry its
        strobes; from edge 5 on they are 0. After the reset the core waits for
-       a ``CTRL.run`` write.
+       a ``CTRL.run`` write. The SoC holds ``rst_n`` low for at least four
+       ``clk`` cycles.
    * - ``lite_rst_n`` alone
      - The AXI4-Lite registers return to their reset values, and any access in
        progress is lost. The core keeps running the current program with its
        configuration copies. ``clk_lite`` keeps running. The Lite reset is
        stretched to at least four ``clk_lite`` cycles, during which
-       ``lite_live`` is 0.
+       ``lite_live`` is 0. The SoC holds ``lite_rst_n`` low for at least four
+       ``clk`` cycles.
    * - both released in one cycle
      - ``clk_lite`` starts, the stretched Lite reset runs, and only then does
        ``lite_live`` rise. Every control from the Lite side into the core is
