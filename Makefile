@@ -19,20 +19,20 @@ include eco/eco.mk
 include eco/metal/metal.mk
 include fast/fast.mk
 include lp/lp.mk
+include b0/b0.mk
 
 # microcode image
 ucode:
 	tclsh ucode/mvpasm.tcl -o ucode/mvp_programs ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs
 
-# Sign-off of the low-power revision, then of the frozen layout, the ECO, the spare base, the
-# metal ECO and the 1 GHz grade, each followed by the project's own checks on it; the newest
-# layout goes first, so that a fault in it shows early. SIGNOFF_ARGS passes options to the
-# sign-off command (--record for a recorded run).
+# Sign-off of revision B0, the 1 GHz grade and the low-power revision, each followed by the
+# project's own checks on it. The frozen layout is built first, since each of them keeps its
+# outline, ports and pins. SIGNOFF_ARGS passes options to the sign-off command (--record for a
+# recorded run).
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-SIGNOFF_ORDER := mvp_lp:lp-checks mvp:frozen-checks mvp_eco:eco-checks mvp_spare:spare-checks mvp_metal:metal-checks \
-    mvp_fast:fast-checks
-signoff: gds final-netlist eco eco-netlist spare spare-netlist metal metal-netlist fast fast-netlist lp lp-netlist
+SIGNOFF_ORDER := mvp_b0:b0-checks mvp_fast:fast-checks mvp_lp:lp-checks
+signoff: gds final-netlist b0 b0-netlist fast fast-netlist lp lp-netlist
 	status=0; \
 	for entry in $(SIGNOFF_ORDER); do \
 	    $(SIGNOFF) run signoff/$${entry%%:*}.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -40,6 +40,9 @@ signoff: gds final-netlist eco eco-netlist spare spare-netlist metal metal-netli
 	done; \
 	exit $$status
 
+# The releases before 1.4 signed off the frozen layout, the ECO, the spare base and the metal
+# ECO as well; their rules stay (frozen-checks, eco-checks, spare-checks, metal-checks) and
+# run at commit b15d652.
 frozen-checks: gds final-netlist
 	status=0; \
 	$(MAKE) equivalence || status=1; \
@@ -48,9 +51,9 @@ frozen-checks: gds final-netlist
 	$(MAKE) clock-checks CLOCK_DB=$(FLOW_DIR)/6_final.odb || status=1; \
 	exit $$status
 
-# function checks on the RTL
-bench:
-	signoff run signoff/mvp.toml --only lock,design,bench
+# function checks on revision B0's sources
+bench: b0-src
+	signoff run signoff/mvp_b0.toml --only lock,design,bench
 
 ci:
 	bash .ci/checks.sh

@@ -10,7 +10,8 @@ FAST_DIR ?= build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
 FAST_FLOW_DIR := $(FAST_DIR)/flow
-FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard fast/*.patch))
+FAST_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard b0/*.patch)) \
+    $(sort $(wildcard fast/*.patch))
 FAST_SDC := constraints/fast/mvp_func.sdc
 FAST_SCRIPTS := flow/fast/stage.sh flow/fast/stage.tcl flow/fast/settings.tcl $(FLOW_SCRIPTS)
 FAST_LATE_SCRIPTS := flow/fast/stage.sh flow/fast/stage.tcl flow/fast/settings.tcl $(LATE_SCRIPTS)
@@ -227,7 +228,7 @@ path-groups-bad: fast-place
 	@grep -E 'nothing matches u_seq/no_such_register' $(FAST_DIR)/path_groups_bad/result.txt | tail -n 1
 	@echo "path-groups-bad: failed as expected"
 
-# Hand-off views of the grade, beside those of the metal ECO
+# Hand-off views of the grade, beside those of revision B0
 FAST_HANDOFF_DIR ?= build/handoff_fast
 .PHONY: fast-handoff
 fast-handoff: fast-gds

@@ -11,7 +11,8 @@ LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_FLOW_DIR := $(LP_DIR)/flow
 LP_FINAL_DIR := $(LP_DIR)/final
 LP_NETLIST := $(LP_SYNTH_DIR)/mvp_top.v
-LP_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard lp/*.patch))
+LP_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) $(sort $(wildcard b0/*.patch)) \
+    $(sort $(wildcard lp/*.patch))
 LP_SDC := constraints/mvp_func.sdc
 LP_STAGE_FILES := flow/lp/stage.sh flow/lp/stage.tcl flow/lp/settings.tcl
 LP_SCRIPTS := $(LP_STAGE_FILES) $(FLOW_SCRIPTS)
@@ -143,8 +144,8 @@ lp-utilization-bad: lp-floorplan
 	@echo "lp-utilization-bad: failed as expected"
 
 # Every macro clock pin behind its own gate, on the revision's final layout unless
-# MACRO_GATES_DB names another. The bad case reads the frozen design's placed layout, whose
-# macro clock pins hang on the clock net.
+# MACRO_GATES_DB names another. The bad case reads revision B0's placed layout, whose macro
+# clock pins hang on the clock net.
 MACRO_GATES_DB ?= $(LP_FINAL_DIR)/6_final.odb
 lp-macro-gates:
 	@mkdir -p $(LP_CHECKS_DIR)/macro_gates
@@ -154,11 +155,11 @@ lp-macro-gates:
 	    { tail -n 5 $(LP_CHECKS_DIR)/macro_gates/log.txt; echo "macro-gates FAIL: no verdict (exit $$status)"; exit 1; }; \
 	grep -q '^macro-gates PASS' $(LP_CHECKS_DIR)/macro_gates/log.txt && [ $$status -eq 0 ]
 
-lp-macro-gates-bad: place
+lp-macro-gates-bad: b0-place
 	@mkdir -p $(LP_CHECKS_DIR)/macro_gates_bad
-	@if $(MAKE) --no-print-directory lp-macro-gates MACRO_GATES_DB=$(FLOW_DIR)/3_place.odb \
+	@if $(MAKE) --no-print-directory lp-macro-gates MACRO_GATES_DB=$(B0_FLOW_DIR)/3_place.odb \
 	        LP_CHECKS_DIR=$(LP_CHECKS_DIR)/macro_gates_bad > $(LP_CHECKS_DIR)/macro_gates_bad/result.txt 2>&1; then \
-	    echo "lp-macro-gates-bad: the check passed the frozen design's ungated macro clock pins"; exit 1; \
+	    echo "lp-macro-gates-bad: the check passed revision B0's ungated macro clock pins"; exit 1; \
 	fi
 	@grep -E '^macro-gates FAIL' $(LP_CHECKS_DIR)/macro_gates_bad/result.txt
 	@grep -q '^FAIL u_seq\\/u_ucode0\\/u_macro/clk: driven from the clk port through 0 buffer(s), with no gate' \
@@ -177,7 +178,7 @@ lp-checks: lp lp-netlist
 	$(MAKE) clock-checks CLOCK_DB=$(LP_FINAL_DIR)/6_final.odb CHECKS_DIR=$(LP_CHECKS_DIR) LAYOUT="$(LP_LAYOUT)" || status=1; \
 	exit $$status
 
-# Hand-off views of the revision, beside those of the metal ECO and the grade
+# Hand-off views of the revision, beside those of revision B0 and the grade
 LP_HANDOFF_DIR ?= build/handoff_lp
 .PHONY: lp-handoff
 lp-handoff: lp-gds
@@ -202,16 +203,16 @@ lp-handoff: lp-gds
 # make handoff builds the revision's views too.
 handoff: lp-handoff
 
-# Slack at the enables of the revision's new clock gates (those not in the frozen netlist,
-# whose 186 gates the ECOs kept), grouped by kind and unit: on the placed trial with each new
+# Slack at the enables of the revision's new clock gates (those not in revision B0's
+# synthesized netlist), grouped by kind and unit: on the placed trial with each new
 # gate's clock pin LP_GATE_LEAD ps ahead of its load, and on the tree stage's database.
 LP_GATE_LEAD ?= 50
 LP_KNOWN_GATES := $(LP_REPORTS_DIR)/tapeout_gates.txt
 .PHONY: lp-enable-paths lp-known-gates
-lp-known-gates: synth
+lp-known-gates: b0-place
 	@mkdir -p $(LP_REPORTS_DIR)
-	@sed -n 's/^ *ICG[A-Za-z0-9_]* \\\?\([^ ]*\) *(.*/\1/p' $(NETLIST) > $(LP_KNOWN_GATES)
-	@test -s $(LP_KNOWN_GATES) || { echo "lp-enable-paths: no clock gate found in $(NETLIST)"; exit 1; }
+	@sed -n 's/^ *ICG[A-Za-z0-9_]* \\\?\([^ ]*\) *(.*/\1/p' $(B0_SYNTH_DIR)/mvp_top.v > $(LP_KNOWN_GATES)
+	@test -s $(LP_KNOWN_GATES) || { echo "lp-enable-paths: no clock gate found in $(B0_SYNTH_DIR)/mvp_top.v"; exit 1; }
 
 define lp_enable_paths
 ENABLE_DB=$(1) ENABLE_REPORT=$(LP_REPORTS_DIR)/$(2).txt ENABLE_KNOWN=$(LP_KNOWN_GATES) ENABLE_LEAD=$(3) \

@@ -64,18 +64,18 @@ worst-paths:
 	if [ $$status -ne 0 ]; then exit 1; fi; \
 	echo "worst-paths: tables in $(REPORTS_DIR)/worst_paths.txt"
 
-# Workload power by instance group, from a sign-off run's power check, for the metal ECO,
-# the 1 GHz grade and the low-power revision
-POWER_SIGNOFF_metal ?= build/signoff/mvp_metal
-POWER_DEF_metal ?= build/metal/flow/6_final.def
-POWER_LIMITS_metal ?= signoff/mvp.limits.toml
+# Workload power by instance group, from a sign-off run's power check, for revision B0, the
+# 1 GHz grade and the low-power revision
+POWER_SIGNOFF_b0 ?= build/signoff/mvp_b0
+POWER_DEF_b0 ?= build/b0/final/6_final.def
+POWER_LIMITS_b0 ?= signoff/mvp.limits.toml
 POWER_SIGNOFF_fast ?= build/signoff/mvp_fast
 POWER_DEF_fast ?= build/fast/final/6_final.def
 POWER_LIMITS_fast ?= signoff/mvp_fast.limits.toml
 POWER_SIGNOFF_lp ?= build/signoff/mvp_lp
 POWER_DEF_lp ?= build/lp/final/6_final.def
 POWER_LIMITS_lp ?= signoff/mvp_lp.limits.toml
-POWER_BUILDS ?= metal fast lp
+POWER_BUILDS ?= b0 fast lp
 
 .PHONY: power-groups power-groups-bad
 
@@ -85,18 +85,18 @@ power-groups:
 	    --def $(POWER_DEF_$(build)) --limits $(POWER_LIMITS_$(build)) --title "power by group, $(build)" \
 	    > $(REPORTS_DIR)/power_groups_$(build).txt && cat $(REPORTS_DIR)/power_groups_$(build).txt &&) true
 
-# The metal ECO's power table with one clock-tree buffer left out: the groups no longer add
+# Revision B0's power table with one clock-tree buffer left out: the groups no longer add
 # up to the check's total.
 power-groups-bad:
 	@rm -rf $(REPORTS_DIR)/power_groups_bad
 	@mkdir -p $(REPORTS_DIR)/power_groups_bad/run/power
 	@for name in report.json activity power/macro0.lib power/macro1.lib power/macro2.lib power/macro3.lib; do \
-	    ln -s $(abspath $(POWER_SIGNOFF_metal))/$$name $(REPORTS_DIR)/power_groups_bad/run/$$name; \
+	    ln -s $(abspath $(POWER_SIGNOFF_b0))/$$name $(REPORTS_DIR)/power_groups_bad/run/$$name; \
 	done
-	@grep -v '^clkbuf_leaf_25_clk	' $(POWER_SIGNOFF_metal)/power/instances.tsv \
+	@grep -v '^clkbuf_leaf_25_clk	' $(POWER_SIGNOFF_b0)/power/instances.tsv \
 	    > $(REPORTS_DIR)/power_groups_bad/run/power/instances.tsv
-	@if python3 scripts/power_groups.py --signoff $(REPORTS_DIR)/power_groups_bad/run --def $(POWER_DEF_metal) \
-	        --limits $(POWER_LIMITS_metal) --title bad > $(REPORTS_DIR)/power_groups_bad/result.txt 2>&1; then \
+	@if python3 scripts/power_groups.py --signoff $(REPORTS_DIR)/power_groups_bad/run --def $(POWER_DEF_b0) \
+	        --limits $(POWER_LIMITS_b0) --title bad > $(REPORTS_DIR)/power_groups_bad/result.txt 2>&1; then \
 	    echo "power-groups-bad: the report took a table without one clock buffer"; exit 1; \
 	fi
 	@cat $(REPORTS_DIR)/power_groups_bad/result.txt

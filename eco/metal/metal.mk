@@ -9,7 +9,7 @@ METAL_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.p
 GATHER_GROUPS := eco/metal/gather_groups.tcl
 
 .PHONY: metal-src metal-synth gather-slack spare-layout spare-gds spare-netlist spare-equivalence spare-checks \
-    metal-layout metal-gds metal-netlist metal-equivalence metal-checks metal-bench-eco spare metal handoff \
+    metal-layout metal-gds metal-netlist metal-equivalence metal-checks metal-bench-eco spare metal metal-handoff \
     gather-slack-bad
 
 # Sources: the range check's patches, then the partner rules'
@@ -152,22 +152,22 @@ metal-checks: metal metal-netlist
 
 # Hand-off views of the metal ECO layout: GDS, netlist, LEF, SPEF and Liberty at SS and FF, an SDC
 # for each mode that stands alone, the pin order and the scan chains
-HANDOFF_DIR ?= build/handoff
-handoff: metal-gds
-	mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/mvp_func.sdc $(HANDOFF_DIR)/mvp_shift.sdc
-	$(STAGE) $(HANDOFF_DIR)/slow.stamp $(HANDOFF_DIR)/slow.log "$(HANDOFF_DIR)/mvp_top_slow.lib $(HANDOFF_DIR)/mvp_top.lef $(HANDOFF_DIR)/mvp_top.v" \
+METAL_HANDOFF_DIR ?= build/handoff_metal
+metal-handoff: metal-gds
+	mkdir -p $(METAL_HANDOFF_DIR)
+	rm -f $(METAL_HANDOFF_DIR)/mvp_func.sdc $(METAL_HANDOFF_DIR)/mvp_shift.sdc
+	$(STAGE) $(METAL_HANDOFF_DIR)/slow.stamp $(METAL_HANDOFF_DIR)/slow.log "$(METAL_HANDOFF_DIR)/mvp_top_slow.lib $(METAL_HANDOFF_DIR)/mvp_top.lef $(METAL_HANDOFF_DIR)/mvp_top.v" \
 	    -- $(METAL_FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(METAL_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
-	$(STAGE) $(HANDOFF_DIR)/fast.stamp $(HANDOFF_DIR)/fast.log "$(HANDOFF_DIR)/mvp_top_fast.lib" \
+	    -- env HANDOFF_CORNER=slow HANDOFF_DIR=$(METAL_HANDOFF_DIR) FLOW_DIR=$(METAL_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
+	$(STAGE) $(METAL_HANDOFF_DIR)/fast.stamp $(METAL_HANDOFF_DIR)/fast.log "$(METAL_HANDOFF_DIR)/mvp_top_fast.lib" \
 	    -- $(METAL_FLOW_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
-	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(METAL_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
-	cp $(METAL_FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/mvp_top.gds
+	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(METAL_HANDOFF_DIR) FLOW_DIR=$(METAL_FLOW_DIR) $(LAYOUT) flow/handoff.tcl
+	cp $(METAL_FLOW_DIR)/6_final.gds $(METAL_HANDOFF_DIR)/mvp_top.gds
 	for mode in func shift; do \
-	    python3 scripts/handoff_sdc.py --sdc constraints/mvp_$$mode.sdc --late $(HANDOFF_DIR)/clock_latency_slow.txt \
-	        --early $(HANDOFF_DIR)/clock_latency_fast.txt --output $(HANDOFF_DIR)/mvp_top_$$mode.sdc || exit 1; \
+	    python3 scripts/handoff_sdc.py --sdc constraints/mvp_$$mode.sdc --late $(METAL_HANDOFF_DIR)/clock_latency_slow.txt \
+	        --early $(METAL_HANDOFF_DIR)/clock_latency_fast.txt --output $(METAL_HANDOFF_DIR)/mvp_top_$$mode.sdc || exit 1; \
 	done
 	{ echo "# scan_en = 1 shifts every chain, at 200 MHz at most. Every scan flop has only an inverted"; \
 	  echo "# output, so a bit inverts at each stage of a chain."; \
-	  grep '^chain' $(FLOW_DIR)/scan_chains.txt; } > $(HANDOFF_DIR)/mvp_top_scan_chains.txt
-	@ls -l $(HANDOFF_DIR)
+	  grep '^chain' $(FLOW_DIR)/scan_chains.txt; } > $(METAL_HANDOFF_DIR)/mvp_top_scan_chains.txt
+	@ls -l $(METAL_HANDOFF_DIR)
