@@ -1267,12 +1267,13 @@ available, and the other lanes of ``vd`` are unavailable.
 ``MEDIAN vd, va`` (op 6): list ``imm[0]``, target reference ``rec.ref`` of
 that list (``imm[1]`` = 0) or the smallest reference used by lanes 0 to 2
 (``imm[1]`` = 1, AVC spatial direct). Lanes 0, 1 and 2 of ``va`` are the AVC
-neighbours A, B and C; lane 3 (D) replaces C when C is unavailable. When B and
-C are unavailable and A is available, the result is A's MV. When exactly one
-neighbour has the target reference, it is that neighbour's MV. Otherwise each
-component is the median of the three, an unavailable neighbour counting as
-zero. Lane 0 of ``vd`` then uses only that list, with that reference, and the
-other lanes are unavailable.
+neighbours A, B and C; lane 3 (D) replaces C when C is unavailable. A
+neighbour that does not use the list, an unavailable one included, has a zero
+MV. When B and C are unavailable and A is available, the result is A's MV.
+When exactly one neighbour uses the list with the target reference, it is that
+neighbour's MV. Otherwise each component is the median of the three. Lane 0 of
+``vd`` then uses only that list, with that reference, and the other lanes are
+unavailable.
 
 ``SEND va`` (op 7): lane 0 of ``va`` goes into the result FIFO with the PU
 fields of ``rec``.
