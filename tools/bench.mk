@@ -79,11 +79,11 @@ bench-zorder-bad:
 
 ACTIVITY_DIR ?= build/activity
 ACTIVITY_REPORTS ?= build/reports
-ACTIVITY_BUILDS ?= metal fast lp
+ACTIVITY_BUILDS ?= b0 fast lp
 ACTIVITY_THREADS ?= 1
-ACTIVITY_DESIGN_metal ?= build/metal/design.json
-ACTIVITY_NETLIST_metal ?= build/metal/flow/6_final.v
-ACTIVITY_SIGNOFF_metal ?= build/signoff/mvp_metal/activity/activity.tcl
+ACTIVITY_DESIGN_b0 ?= build/b0/design.json
+ACTIVITY_NETLIST_b0 ?= build/b0/final/6_final.v
+ACTIVITY_SIGNOFF_b0 ?= build/signoff/mvp_b0/activity/activity.tcl
 ACTIVITY_DESIGN_fast ?= build/fast/design.json
 ACTIVITY_NETLIST_fast ?= build/fast/final/6_final.v
 ACTIVITY_SIGNOFF_fast ?= build/signoff/mvp_fast/activity/activity.tcl
@@ -102,15 +102,15 @@ activity:
 	    $(ACTIVITY_NETLIST_$(build)) $(ACTIVITY_REPORTS)/activity_$(build).txt $(ACTIVITY_DIR)/$(build) \
 	    $(ACTIVITY_SIGNOFF_$(build)) &&) true
 
-# A good run of the metal ECO, then its counts without one macro's line and its log
+# A good run of revision B0, then its counts without one macro's line and its log
 # without the verdict: the table must refuse both.
 ACTIVITY_BAD_MACRO := u_mem.u_nbr.g_bank[2].g_bank2.u_above_mv2.u_macro
-ACTIVITY_TABLE_BAD = python3 scripts/activity_table.py --netlist $(ACTIVITY_NETLIST_metal) \
+ACTIVITY_TABLE_BAD = python3 scripts/activity_table.py --netlist $(ACTIVITY_NETLIST_b0) \
     --output $(ACTIVITY_DIR)/bad/table.txt --run bad --sources bad --simulator bad
 
 activity-bad:
 	@rm -rf $(ACTIVITY_DIR)/bad
-	@bash tools/activity.sh $(ACTIVITY_DESIGN_metal) $(ACTIVITY_NETLIST_metal) $(ACTIVITY_DIR)/bad/good/table.txt \
+	@bash tools/activity.sh $(ACTIVITY_DESIGN_b0) $(ACTIVITY_NETLIST_b0) $(ACTIVITY_DIR)/bad/good/table.txt \
 	    $(ACTIVITY_DIR)/bad/good
 	@grep -vF '$(ACTIVITY_BAD_MACRO).u_activity ' $(ACTIVITY_DIR)/bad/good/counts.txt > $(ACTIVITY_DIR)/bad/counts.txt
 	@grep -v '^BENCH PASS$$' $(ACTIVITY_DIR)/bad/good/run.log > $(ACTIVITY_DIR)/bad/run.log
