@@ -7,10 +7,15 @@ BENCH_RUNS ?=
 BENCH_BAD_RUNS ?= workload neighbours
 export BENCH_RUNS
 
-.PHONY: bench-4state bench-4state-bad bench-zorder-bad
+.PHONY: bench-4state bench-4state-bad bench-zorder-bad power-up
 
 bench-4state:
 	@bash tools/bench_four_state.sh $(DESIGN) $(CHECKS_DIR)/bench_4state $(BENCH_JOBS)
+
+# Power-up from random start states: both resets low for 8 to 47 cycles, then idle with the
+# assertions on, from each of 36 start seeds
+power-up:
+	@bash tools/power_up_random.sh $(DESIGN) $(CHECKS_DIR)/power_up $(BENCH_JOBS)
 
 # The gather crossbar takes a lane's intra flag from the LT1 bit, so the candidate
 # lists differ from the model's.
