@@ -1,27 +1,30 @@
 #!/bin/sh
-# Assembles the microprograms against the committed image, then each bad source
+# Assembles the microprograms against the committed image, or against the image of a
+# patched copy of the sources (ucode_check.sh FOLDER), then each bad source
 set -eu
 cd "$(dirname "$0")/.."
 export LC_ALL=C
+root=${1:-.}
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # good sources, in the Makefile's order, must assemble to the committed files
-sources="ucode/hevc.mvs ucode/avc_spatial.mvs ucode/avc_temporal.mvs ucode/av1.mvs"
+sources="$root/ucode/hevc.mvs $root/ucode/avc_spatial.mvs $root/ucode/avc_temporal.mvs $root/ucode/av1.mvs"
 status=0
-for source in ucode/*.mvs; do
+for source in "$root"/ucode/*.mvs; do
     case " $sources " in
         *" $source "*) ;;
         *) echo "FAIL $source is not assembled"; status=1 ;;
     esac
 done
-tclsh ucode/mvpasm.tcl -o "$work/mvp_programs" $sources
+(cd "$root" && tclsh ucode/mvpasm.tcl -o "$work/mvp_programs" ucode/hevc.mvs ucode/avc_spatial.mvs \
+    ucode/avc_temporal.mvs ucode/av1.mvs)
 for suffix in hex svh; do
-    if cmp -s "$work/mvp_programs.$suffix" "ucode/mvp_programs.$suffix"; then
-        echo "ok   ucode/mvp_programs.$suffix is up to date"
+    if cmp -s "$work/mvp_programs.$suffix" "$root/ucode/mvp_programs.$suffix"; then
+        echo "ok   $root/ucode/mvp_programs.$suffix is up to date"
     else
-        echo "FAIL ucode/mvp_programs.$suffix differs from its sources"
+        echo "FAIL $root/ucode/mvp_programs.$suffix differs from its sources"
         status=1
     fi
 done
