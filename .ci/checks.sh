@@ -36,60 +36,53 @@ check tools bash tools/require_tools.sh
 # microcode image and its assembler
 check ucode bash tests/ucode_check.sh
 
-# lock, design.json, bench and mutants on the RTL, beside the layout steps
-echo "=== function: signoff run --only lock,design,bench,coverage,mutants (in the background)"
-signoff run signoff/mvp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+# revision B0's copy of the sources, and its program image against its sources
+check b0-src make b0-src
+check ucode-b0 bash tests/ucode_check.sh build/b0/src
+
+# lock, design.json, bench, coverage and mutants on revision B0's sources, beside the layout
+# steps
+echo "=== function: signoff run signoff/mvp_b0.toml --only lock,design,bench,coverage,mutants (in the background)"
+signoff run signoff/mvp_b0.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
     > build/ci/function.log 2>&1 &
 function_job=$!
 
-# synthesis, floorplan, scan swap and global placement
-check place make place
+# synthesis, floorplan, scan swap and global placement of revision B0
+check place make b0-place
 
 # placed design against the floorplan and scan targets, and the check's bad case
-check floorplan make check-floorplan
+check floorplan make b0-check-floorplan
 check floorplan-bad make check-floorplan-bad
 
 # last netlist of the flow against the RTL
-check equivalence make equivalence
+check equivalence make b0-place-equivalence
 
 # scan chains flushed in simulation, SLVT share, four-state reset, with their bad cases
 # (the placed netlist and the chain list of placement; the clock tree stage re-stitches later)
-check scan-flush make scan-flush SCAN_NETLIST=build/flow/3_place.v
-check scan-flush-bad make scan-flush-bad SCAN_NETLIST=build/flow/3_place.v
-check slvt make slvt
+check scan-flush make scan-flush SCAN_NETLIST=build/b0/flow/3_place.v SCAN_CHAINS=build/b0/flow/scan_chains.txt \
+    CHECKS_DIR=build/b0/checks
+check scan-flush-bad make scan-flush-bad SCAN_NETLIST=build/b0/flow/3_place.v SCAN_CHAINS=build/b0/flow/scan_chains.txt \
+    CHECKS_DIR=build/b0/checks
+check slvt make slvt SLVT_NETLIST=build/b0/flow/3_place.v CHECKS_DIR=build/b0/checks
 check slvt-bad make slvt-bad
-check reset-x make reset-x
+check reset-x make reset-x RESET_RTL=build/b0/src/rtl CHECKS_DIR=build/b0/checks
 check reset-x-bad make reset-x-bad
+check utilization make b0-utilization
 
-# every bench run in the four-state simulator, with its bad case
-check bench-4state make bench-4state
+# every bench run in the four-state simulator, with its bad cases on the frozen RTL: a
+# gather crossbar reading the wrong bit, and an inverted left-column availability
+check bench-4state make bench-4state DESIGN=build/b0/design.json CHECKS_DIR=build/b0/checks
 check bench-4state-bad make bench-4state-bad
-# the z-order cases failing on an inverted left-column availability
 check bench-zorder-bad make bench-zorder-bad
 
-# the ECO's patched copy: its bench in the four-state simulator, and its new cases failing
-# on the frozen RTL
-check eco-bench make eco-src bench-4state DESIGN=build/eco/design.json CHECKS_DIR=build/eco/checks
-check eco-bench-frozen make eco-bench-frozen
-
-# the metal ECO's copy with the partner rules: its bench in the four-state simulator, and
-# its new cases failing on the range check's RTL and programs
-check metal-bench make metal-src bench-4state DESIGN=build/metal/design.json CHECKS_DIR=build/metal/checks
-check metal-bench-eco make metal-bench-eco
-
-# the ECO's and the metal ECO's design files and benches in the sign-off command (in the
-# background)
-echo "=== eco-function: signoff run signoff/mvp_eco.toml --only design,bench (in the background)"
-signoff run signoff/mvp_eco.toml --only design,bench --out build/signoff/ci-eco > build/ci/eco-function.log 2>&1 &
-eco_function_job=$!
-echo "=== metal-function: signoff run signoff/mvp_metal.toml --only design,bench (in the background)"
-signoff run signoff/mvp_metal.toml --only design,bench --out build/signoff/ci-metal > build/ci/metal-function.log 2>&1 &
-metal_function_job=$!
+# the AVC cases failing on the metal ECO's RTL and programs
+check bench-metal make b0-bench-metal
 
 # the 1 GHz grade: its copy's design file and bench in the sign-off command, its flow
 # through global placement and the early sign-off check on its placed DEF (both in the
 # background), its bench in the four-state simulator, the placed netlist against its RTL,
-# its starting utilization and the path-group report, with their bad cases
+# its starting utilization and the path-group report, and its power-up from random start
+# states, with their bad cases
 check fast-src make fast-src
 echo "=== fast-function: signoff run signoff/mvp_fast.toml --only lock,design,bench (in the background)"
 signoff run signoff/mvp_fast.toml --only lock,design,bench --out build/signoff/ci-fast > build/ci/fast-function.log 2>&1 &
@@ -103,6 +96,8 @@ check fast-utilization-bad make fast-utilization-bad
 check fast-equivalence make fast-place-equivalence
 check path-groups-bad make path-groups-bad
 check fast-bench make bench-4state DESIGN=build/fast/design.json CHECKS_DIR=build/fast/checks
+check fast-power-up make fast-power-up
+check fast-power-up-bad make fast-power-up-bad
 
 # the low-power revision: its copy's design file and bench in the sign-off command, its flow
 # through global placement and the early sign-off check on its placed DEF (both in the
@@ -127,17 +122,11 @@ check lp-bench make bench-4state DESIGN=build/lp/design.json CHECKS_DIR=build/lp
 check lp-activity-bad make activity-gated-bad ACTIVITY_NETLIST_lp=build/lp/synth/mvp_top.v
 
 # constraints and taps on the placed DEF
-check early make early
+check early make b0-early
 
 wait "$function_job"
 report function $?
 tail -n 5 build/ci/function.log
-wait "$eco_function_job"
-report eco-function $?
-tail -n 5 build/ci/eco-function.log
-wait "$metal_function_job"
-report metal-function $?
-tail -n 5 build/ci/metal-function.log
 
 wait "$fast_function_job"
 report fast-function $?

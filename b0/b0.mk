@@ -86,6 +86,8 @@ b0-equivalence: b0-base b0-netlist
 # The AVC cases on the metal ECO's RTL and programs: only the bench patch of the revision is
 # applied, and the AVC run, which carries the cases, must fail there.
 B0_METAL_BENCH_DIR := $(B0_DIR)/metal-bench
+B0_NEW_CASES := avc_median_a_without_list avc_median_c_without_list_spatial avc_median_c_without_list_temporal \
+    avc_direct_8x8_spatial
 b0-bench-metal:
 	$(MAKE) --no-print-directory eco-src ECO_DIR=$(B0_METAL_BENCH_DIR) \
 	    ECO_PATCHES="$(sort $(wildcard eco/*.patch)) $(sort $(wildcard eco/metal/*.patch)) b0/30_bench.patch"
@@ -94,6 +96,10 @@ b0-bench-metal:
 	    cat $(B0_METAL_BENCH_DIR)/result.txt; echo "b0-bench-metal: the AVC cases passed on the metal ECO's RTL"; exit 1; \
 	fi
 	@grep -E '^bench-4state' $(B0_METAL_BENCH_DIR)/result.txt
+	@for name in $(B0_NEW_CASES); do \
+	    grep -q "^CASE $$name FAIL$$" $(B0_METAL_BENCH_DIR)/bench/avc*.log || \
+	        { echo "b0-bench-metal: $$name did not fail on the metal ECO's RTL and programs"; exit 1; }; \
+	done
 	@echo "b0-bench-metal: the AVC cases fail on the metal ECO's RTL and programs, as expected"
 
 # Placed design against the floorplan and scan targets
@@ -109,7 +115,7 @@ B0_CHECKS_DIR := $(B0_DIR)/checks
 b0-checks: b0 b0-netlist
 	status=0; \
 	$(MAKE) b0-equivalence || status=1; \
-	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(B0_CHECKS_DIR) SCAN_NETLIST=$(B0_FINAL_DIR)/6_final.v \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(B0_CHECKS_DIR) SCAN_NETLIST=$(B0_FINAL_DIR)/6_final.v \
 	    SCAN_CHAINS=$(B0_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(B0_FINAL_DIR)/6_final.v RESET_RTL=$(B0_SRC)/rtl \
 	    DESIGN=$(B0_DIR)/design.json || status=1; \
 	$(MAKE) b0-bench-metal b0-utilization || status=1; \

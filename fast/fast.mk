@@ -207,14 +207,32 @@ fast-utilization-bad: fast-floorplan
 fast-checks: fast fast-netlist
 	status=0; \
 	$(MAKE) fast-equivalence || status=1; \
-	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(FAST_CHECKS_DIR) SCAN_NETLIST=$(FAST_FINAL_DIR)/6_final.v \
-	    SCAN_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(FAST_FINAL_DIR)/6_final.v RESET_RTL=$(FAST_SRC)/rtl \
-	    DESIGN=$(FAST_DIR)/design.json || status=1; \
-	$(MAKE) fast-utilization || status=1; \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(FAST_CHECKS_DIR) \
+	    SCAN_NETLIST=$(FAST_FINAL_DIR)/6_final.v SCAN_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt \
+	    SLVT_NETLIST=$(FAST_FINAL_DIR)/6_final.v RESET_RTL=$(FAST_SRC)/rtl DESIGN=$(FAST_DIR)/design.json || status=1; \
+	$(MAKE) fast-utilization fast-power-up-bad || status=1; \
 	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(FAST_FINAL_DIR) REPORTS_DIR=$(FAST_REPORTS_DIR) \
 	    CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(FAST_FINAL_DIR)/6_final.odb CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
 	exit $$status
+
+# The power-up run on the grade's RTL with the collocated assertions of release 1.2, which
+# check the capture and hold registers' power-up contents, must fail on a_hold_zero.
+FAST_POWER_UP_BAD_DIR := $(FAST_DIR)/power_up_bad
+.PHONY: fast-power-up fast-power-up-bad
+fast-power-up: fast-src
+	@$(MAKE) --no-print-directory power-up DESIGN=$(FAST_DIR)/design.json CHECKS_DIR=$(FAST_CHECKS_DIR)
+
+fast-power-up-bad:
+	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(FAST_POWER_UP_BAD_DIR) \
+	    ECO_PATCHES="$(FAST_PATCHES) tests/cases/power_up_unchecked_start.patch" > /dev/null
+	@if bash tools/power_up_random.sh $(FAST_POWER_UP_BAD_DIR)/design.json $(FAST_POWER_UP_BAD_DIR)/run $(BENCH_JOBS) \
+	        > $(FAST_POWER_UP_BAD_DIR)/result.txt 2>&1; then \
+	    echo "fast-power-up-bad: the run passed the release 1.2 assertions"; exit 1; \
+	fi
+	@grep -E '^power-up FAIL:' $(FAST_POWER_UP_BAD_DIR)/result.txt
+	@grep -q '^power-up FAIL seed .*a_hold_zero' $(FAST_POWER_UP_BAD_DIR)/result.txt && \
+	    echo "fast-power-up-bad: failed on a_hold_zero, as expected"
 
 # The path-group report fails on a named path that matches no pin.
 .PHONY: path-groups-bad

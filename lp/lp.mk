@@ -169,7 +169,7 @@ lp-macro-gates-bad: b0-place
 lp-checks: lp lp-netlist
 	status=0; \
 	$(MAKE) lp-equivalence || status=1; \
-	$(MAKE) -k scan-flush slvt reset-x bench-4state CHECKS_DIR=$(LP_CHECKS_DIR) SCAN_NETLIST=$(LP_FINAL_DIR)/6_final.v \
+	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(LP_CHECKS_DIR) SCAN_NETLIST=$(LP_FINAL_DIR)/6_final.v \
 	    SCAN_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(LP_FINAL_DIR)/6_final.v RESET_RTL=$(LP_SRC)/rtl \
 	    DESIGN=$(LP_DIR)/design.json || status=1; \
 	$(MAKE) lp-utilization lp-macro-gates || status=1; \
