@@ -154,6 +154,12 @@ PU record (type 1)
 A PU must lie inside its CTU: ``x + w_m1`` and ``y + h_m1`` are less than the
 CTU size in units.
 
+For AVC a CTU is one macroblock. B_Skip, B_Direct_16x16 and each direct 8x8
+block are merge PUs of their own size, sent in decoding order. The spatial
+direct program takes their prediction from the macroblock's neighbours A, B,
+C and D, which it gathers at the macroblock's first PU record, before any of
+its partitions is stored (``ucode/README.rst``, AVC).
+
 CTU record (type 2)
 ~~~~~~~~~~~~~~~~~~~
 
