@@ -125,10 +125,10 @@ b0-checks: b0 b0-netlist
 	exit $$status
 
 # Hand-off views of the revision: GDS, netlist, LEF and Liberty at SS and FF, an SDC for each
-# mode that stands alone, and the scan chains
+# mode that stands alone, the scan chains, and the program image with its entry addresses
 B0_HANDOFF_DIR ?= build/handoff
 handoff: b0-handoff
-b0-handoff: b0-gds
+b0-handoff: b0-gds b0-src
 	mkdir -p $(B0_HANDOFF_DIR)
 	$(STAGE) $(B0_HANDOFF_DIR)/slow.stamp $(B0_HANDOFF_DIR)/slow.log \
 	    "$(B0_HANDOFF_DIR)/mvp_top_slow.lib $(B0_HANDOFF_DIR)/mvp_top.lef $(B0_HANDOFF_DIR)/mvp_top.v" \
@@ -138,6 +138,7 @@ b0-handoff: b0-gds
 	    -- $(B0_FINAL_DIR)/6_final.odb constraints/mvp_func.sdc flow/handoff.tcl flow/corner_liberty.tcl $(FLOW_SCRIPTS) \
 	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(B0_HANDOFF_DIR) FLOW_DIR=$(B0_FINAL_DIR) $(LAYOUT) flow/handoff.tcl
 	cp $(B0_FINAL_DIR)/6_final.gds $(B0_HANDOFF_DIR)/mvp_top.gds
+	cp $(B0_SRC)/ucode/mvp_programs.hex $(B0_SRC)/ucode/mvp_programs.svh $(B0_HANDOFF_DIR)/
 	for mode in func shift; do \
 	    python3 scripts/handoff_sdc.py --sdc constraints/mvp_$$mode.sdc --late $(B0_HANDOFF_DIR)/clock_latency_slow.txt \
 	        --early $(B0_HANDOFF_DIR)/clock_latency_fast.txt --output $(B0_HANDOFF_DIR)/mvp_top_$$mode.sdc || exit 1; \
