@@ -260,6 +260,7 @@ fast-handoff: fast-gds
 	    -- $(FAST_FINAL_DIR)/6_final.odb $(FAST_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(FAST_SCRIPTS) \
 	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(FAST_HANDOFF_DIR) FLOW_DIR=$(FAST_FINAL_DIR) $(FAST_LAYOUT) flow/handoff.tcl
 	cp $(FAST_FINAL_DIR)/6_final.gds $(FAST_HANDOFF_DIR)/mvp_top.gds
+	cp $(FAST_SRC)/ucode/mvp_programs.hex $(FAST_SRC)/ucode/mvp_programs.svh $(FAST_HANDOFF_DIR)/
 	python3 scripts/handoff_sdc.py --sdc $(FAST_SDC) --late $(FAST_HANDOFF_DIR)/clock_latency_slow.txt \
 	    --early $(FAST_HANDOFF_DIR)/clock_latency_fast.txt --output $(FAST_HANDOFF_DIR)/mvp_top_func.sdc
 	python3 scripts/handoff_sdc.py --sdc constraints/mvp_shift.sdc --late $(FAST_HANDOFF_DIR)/clock_latency_slow.txt \

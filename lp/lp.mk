@@ -191,6 +191,7 @@ lp-handoff: lp-gds
 	    -- $(LP_FINAL_DIR)/6_final.odb $(LP_SDC) flow/handoff.tcl flow/corner_liberty.tcl $(LP_SCRIPTS) \
 	    -- env HANDOFF_CORNER=fast HANDOFF_DIR=$(LP_HANDOFF_DIR) FLOW_DIR=$(LP_FINAL_DIR) $(LP_LAYOUT) flow/handoff.tcl
 	cp $(LP_FINAL_DIR)/6_final.gds $(LP_HANDOFF_DIR)/mvp_top.gds
+	cp $(LP_SRC)/ucode/mvp_programs.hex $(LP_SRC)/ucode/mvp_programs.svh $(LP_HANDOFF_DIR)/
 	python3 scripts/handoff_sdc.py --sdc $(LP_SDC) --late $(LP_HANDOFF_DIR)/clock_latency_slow.txt \
 	    --early $(LP_HANDOFF_DIR)/clock_latency_fast.txt --output $(LP_HANDOFF_DIR)/mvp_top_func.sdc
 	python3 scripts/handoff_sdc.py --sdc constraints/mvp_shift.sdc --late $(LP_HANDOFF_DIR)/clock_latency_slow.txt \
