@@ -202,8 +202,9 @@ Second review
      - Fix
      - Covered by
    * - R1
-     - A three-cycle ``SCALE`` into V1, then a one-cycle ``MVDADD`` into V1 in
-       the next word: without a destination check the older result lands last.
+     - A ``SCALE`` into V1 (six cycles or more), then a one-cycle ``MVDADD``
+       into V1 in the next word: without a destination check the older result
+       lands last.
      - high
      - Issue also waits for pending destinations, and two slots of one word
        with one destination are a word error.
@@ -556,3 +557,64 @@ P5, were taken into the plan, the limits and the work.
        table checks that each pin pulses on exactly its accessed cycles.
      - ``make activity`` on the revision (r18); ``make activity-gated-bad``
        (counts on the gated pins, and gates open after reads, both refused)
+
+Release 1.4: the AVC repair and revision B0
+-------------------------------------------
+
+Four faults were found in the function and the checks of release 1.3, each
+with the failing case below. The fixes changed the logic of every delivered
+layout, so the 850 MHz block was laid out anew as revision B0, and the grade
+and the low-power revision were laid out again on the same RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - AVC spatial program, one macroblock per CTU, two references: the first
+       macroblock uses list 1 only with MV (100, 50), the second list 0 only,
+       the third list 1 only on reference 0. Its list-1 predictor took
+       (100, 50), the second macroblock's unused list-1 field, where H.264
+       8.4.1.3.2 gives mvL1A = 0.
+     - high
+     - ``MEDIAN`` zeroes the vector of a neighbour that does not use the list
+       (``b0/10_rtl.patch``, and the reference model).
+     - ``avc``: ``avc_median_a_without_list``,
+       ``avc_median_c_without_list_spatial``,
+       ``avc_median_c_without_list_temporal``; ``make b0-bench-metal``
+   * - B2
+     - A B_8x8 macroblock whose sub-macroblock 3 is direct 8x8: the direct
+       block took the median of its own 8x8 neighbours, which the first three
+       sub-macroblocks had just stored, (2600, 33) where the macroblock's A, B
+       and C give (300, 30) (H.264 8.4.1.2.2).
+     - high
+     - The spatial program gathers the macroblock's A, B, C and D into V3 at
+       its first PU, and every direct PU takes ``MEDIAN`` from V3
+       (``b0/20_ucode.patch``). The record convention is unchanged.
+     - ``avc``: ``avc_direct_8x8_spatial``; ``make b0-bench-metal``
+   * - B3
+     - 1 GHz grade, both resets low for 8 to 47 cycles from a random start
+       state: ``a_hold_zero`` and ``a_unavailable_zero`` fired on the power-up
+       contents of the collocated hold and capture registers, which have no
+       reset, in 27 of 36 start states.
+     - low
+     - Each register is checked only once a read has loaded it
+       (``fast/30_list_gather.patch``). The function does not change.
+     - ``make fast-power-up`` (36 of 36 start states) and
+       ``make fast-power-up-bad`` (27 of 36 fail with the old assertions)
+   * - B4
+     - The throughput target was counted on a row of merge PUs alone (29.93
+       cycles per PU), while a CTU of small partitions as an HEVC decoder
+       sends it holds AMVP PUs too; the row with half of them AMVP took 41.58
+       (45.50 on the grade).
+     - medium
+     - The workload counts the half-AMVP row. The HEVC program overlaps its
+       gathers, builds the merge zero fill early and takes no jump on its
+       common paths, with results unchanged.
+     - sign-off's goal ``cycles_per_pu_at_8_lanes`` on the three layouts
+       (36.82, 37.04 and 36.82, r19)

@@ -3,10 +3,12 @@ Integration notes
 
 These notes are for the SoC team that places Eglantine-MVP in a decode core.
 Port behaviour, formats and registers are in ``interface.rst``; the plan and
-its budgets are in ``plan.rst``. The block handed over is the metal ECO layout
-of release 1.1: the frozen design with the range check on collocated MVs (see
-The ECO below), a pool of spare gates in its base layers, and HEVC's same-CU
-partner rules made on those spares in metal only (see Release 1.1 below).
+its budgets are in ``plan.rst``. The block handed over is revision B0 of
+release 1.4: the function of the metal ECO layout of release 1.1 (the range
+check on collocated MVs and HEVC's same-CU partner rules, see The ECO and
+Release 1.1 below) with the AVC repairs of release 1.4, laid out anew in the
+same outline with a pool of spare gates. The 1 GHz grade and the low-power
+revision take the same slot (Release 1.4 below gives what differs).
 
 Pins
 ----
@@ -42,9 +44,8 @@ pin and balance the block's insertion delay against the registers that talk to
 its ports. The port budgets assume the mean clock arrival at the block's
 registers (``clock_latency_slow.txt`` and ``clock_latency_fast.txt`` of the
 hand-off); the latest arrival is the insertion delay that ``make clock-checks``
-measures. Both are from the metal ECO layout of run r09 with extracted
-parasitics. The spare pool and the fix leave the clock tree as it was, and the
-ECO layout of release 1.0 (runs r07 and r08) measured within 0.3 ps of these.
+measures. Both are from revision B0's layout of run r19 with extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -55,17 +56,17 @@ ECO layout of release 1.0 (runs r07 and r08) measured within 0.3 ps of these.
      - Skew at SS (ps)
      - Limit
    * - ``clk``
-     - 274.7 / 189.3
-     - 297.1 / 206.2
-     - 40.6
+     - 286.6 / 198.0
+     - 313.3 / 214.8
+     - 54.2
      - 350 ps insertion, 80 ps skew
    * - ``clk_lite``
-     - 269.9 / 188.6
-     - 274.7 / 191.7
-     - 11.1
+     - 289.3 / 199.0
+     - 294.3 / 203.5
+     - 14.7
      - 420 ps insertion, 80 ps skew
 
-The registers behind the ports lie within 16.6 ps (SS) and 17.5 ps (FF) of the
+The registers behind the ports lie within 20.4 ps (SS) and 16.6 ps (FF) of the
 mean arrival.
 
 The block divides ``clk`` by two for its AXI4-Lite port. ``clk_lite`` is ``clk``
@@ -199,9 +200,9 @@ pad a bump (``signoff/mvp.power.toml``). Signals use M1 to M7 only. The static
 IR-drop budget of 3% per rail is the block's whole share. The sign-off runs
 take the requirements' macro powers (3.0 mW for each 256x128 and 256x64 macro,
 1.8 mW for each 256x32 and 128x64 macro, each read every cycle) and the
-workload's activity. Run r08 gives 88.7 mW on the workload at TT (81.7 mW of
-it in the macros, an estimate) and a static drop of 1.77% on VDD and 1.69% on
-VSS, both worst at the scratch register file.
+workload's activity. Run r19 gives revision B0 89.3 mW on the workload at TT
+(81.7 mW of it in the macros, an estimate) and a static drop of 1.78% on VDD
+and 1.69% on VSS, both worst at the scratch register file.
 
 Macros
 ------
@@ -218,32 +219,46 @@ compiler views replace them.
 Throughput
 ----------
 
-Cycles per PU for each program, from the sign-off bench's ``+test=workload``
-run: a sustained stream of 256 PUs of 8x8 partitions with records always
-offered and results always accepted. The requirement (at most 40 cycles per
-PU) is set for 8-candidate lists, which the HEVC merge figure measures. The
-figures of the sign-off bench of run r08 (commit a181d93), the same for the
-frozen design and the ECO:
+The requirement (at most 40 cycles per PU at 8 lanes) is counted on the
+sign-off bench's ``+test=workload`` run: a CTU row of 64x64 CTUs of 8x8 PUs,
+half of them AMVP, with records always offered and results always accepted,
+and the CTU records' write-back, swap and fill counted in. The same run
+measures each program on a stream of 256 PUs of 8x8 partitions. Run r19, with
+the program image of release 1.4:
 
 .. list-table::
    :header-rows: 1
 
-   * - Program
-     - Cycles per PU
-   * - HEVC merge
-     - 28.59
-   * - HEVC AMVP
-     - 54.48
-   * - AVC spatial (median)
-     - 56.82
-   * - AVC temporal direct
-     - 59.11
+   * - Cycles per PU
+     - Revision B0
+     - 1 GHz grade
+     - Low-power revision
+   * - workload, half AMVP (the counted row)
+     - 36.82
+     - 37.04
+     - 36.82
+   * - workload, merge PUs only
+     - 27.16
+     - 28.11
+     - 27.16
+   * - HEVC merge / AMVP
+     - 26.33 / 43.02
+     - 27.69 / 44.82
+     - 26.33 / 43.02
+   * - AVC spatial (median) / temporal direct
+     - 56.96 / 59.27
+     - 57.40 / 59.96
+     - 56.96 / 59.27
    * - AV1
-     - 63.73
+     - 66.11
+     - 67.48
+     - 66.11
 
-The workload's own row of 8x8 merge PUs gives 29.93 cycles per PU, and 41.58
-with half of the PUs AMVP. The AVC figures include one write-back of
-compressed MVs per macroblock.
+The AVC figures include one write-back of compressed MVs per macroblock. The
+grade's ``SCALE`` takes one cycle more, which the programs that chain several
+scalings (HEVC AMVP and AV1) feel most. The bench's random traffic depends on
+the order in which its processes draw, so the two simulators, and benches that
+differ elsewhere, give figures up to about 3% apart.
 
 Deviations from the standards
 -----------------------------
@@ -310,124 +325,113 @@ Its effect on each program:
    * - AVC spatial and temporal
      - none
 
-The fix needs the release 1.1 program image, which the software loads as
-before: ``ucode/mvp_programs.hex`` of the metal ECO's copy of the sources
-(``build/metal/src/ucode``, written by ``make metal-src``), with the entry
-addresses of its ``mvp_programs.svh``. The entries are those of release 1.0.
-The release 1.0 image runs unchanged on this layout, since the new codes were
-reserved before and no old code changed. The cycles per PU above are the same
-for both images to the second decimal (the workload's PUs are square, where
-the new codes give the old ones).
+The fix needed the release 1.1 program image (``make metal-src`` at commit
+b15d652), whose entries were those of release 1.0. Release 1.4 replaces that
+image.
 
 Release 1.2: the 1 GHz grade
 ----------------------------
 
-The 1 GHz grade ``mvp_fast`` takes the same slot as the metal ECO layout: the
+The 1 GHz grade ``mvp_fast`` takes the same slot as the 850 MHz layout: the
 same outline, ports, pin placement and pin order, the same SRAMs, and the same
-behaviour at every port, cycle by cycle. Its RTL holds the range check and the
-partner rules, so it needs the release 1.1 program image. For the SoC the
-differences are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Metal ECO layout
-     - 1 GHz grade
-   * - ``clk``, ``clk_lite``
-     - 850 MHz, 425 MHz
-     - 1 GHz, 500 MHz
-   * - external delays on ``ed_``, ``mc_``, ``m_axi_``, ``s_axil_``
-     - 470, 530, 600 and 1175 ps
-     - the same
-   * - ``SCALE`` latency
-     - 5 + max(k, 1) cycles
-     - 6 + max(k, 1) cycles, held by the scoreboard
-   * - cycles per PU, HEVC merge row (workload)
-     - 29.93
-     - 31.02
-   * - cycles per PU, row with half AMVP PUs
-     - 41.58
-     - 45.50
-   * - cycles per PU, HEVC merge / AMVP
-     - 28.59 / 54.48
-     - 29.73 / 57.59
-   * - cycles per PU, AVC spatial / temporal
-     - 56.82 / 59.11
-     - 57.06 / 59.67
-   * - cycles per PU, AV1
-     - 63.73
-     - 67.52
-   * - power on the workload
-     - 88.7 mW
-     - 104.3 mW (leakage 2.3 mW at TT)
-   * - static IR drop, VDD / VSS
-     - 1.77% / 1.69%
-     - 2.08% / 1.99%
-
-The cycles per PU are from the sign-off command's bench. The programs that
-chain several scalings (HEVC AMVP, AV1) take about three cycles more per PU;
-at 1 GHz every program is still faster in time than at 850 MHz. The grade's
-layout carries the same spare pool as release 1.1, placed anew on its own
-cells. ``make fast-handoff`` (and ``make handoff``) write its views into
-``build/handoff_fast``, with the same files as the metal ECO's and SDCs at
-1 GHz. Release 1.2 is commit d00540a: its release run (r14) signed off all five
-layouts and built both sets of views; the grade's SDCs assume mean clock
-arrivals of 314.8 ps on ``clk`` and 310.2 ps on ``clk_lite`` at SS, 211.4 ps and
-208.4 ps at FF.
+behaviour at every port, cycle by cycle, with ``clk`` at 1 GHz and
+``clk_lite`` at 500 MHz and the same external delays. ``SCALE`` takes 6 +
+max(k, 1) cycles, which the scoreboard holds, so the programs that chain
+several scalings (HEVC AMVP, AV1) take a few cycles more per PU; at 1 GHz every
+program is still faster in time than at 850 MHz. The grade carries a spare
+pool placed anew on its own cells. ``make fast-handoff`` (and ``make
+handoff``) write its views into ``build/handoff_fast``, with the same files as
+revision B0's and SDCs at 1 GHz. Release 1.4 lays it out again with the AVC
+repairs; its figures are in the table of Release 1.4.
 
 Release 1.3: the low-power revision
 -----------------------------------
 
-The low-power revision ``mvp_lp`` takes the same slot as the metal ECO layout
+The low-power revision ``mvp_lp`` takes the same slot as the 850 MHz layout
 and the grade: the same outline, ports, pin placement and pin order, the same
-SRAMs, and the same behaviour at every port, cycle by cycle, at 850 MHz. It
-runs the release 1.1 program image and the same SDCs. Inside, every macro
-clock pin sits behind a clock gate of its own, enabled by the macro's chip
-enable (or ``wen`` and ``ren`` for the scratch register files), the
-microcode's second bank is read only when addressed or while a branch
-resolves, and 1,008 more flops sit behind 20 register gates. In shift every
-gate is open. For the SoC the differences are these:
+SRAMs, and the same behaviour at every port, cycle by cycle, at 850 MHz, with
+the same SDCs. Inside, every macro clock pin sits behind a clock gate of its
+own, enabled by the macro's chip enable (or ``wen`` and ``ren`` for the
+scratch register files), the microcode's second bank is read only when
+addressed or while a branch resolves, and 1,008 more flops sit behind 20
+register gates. In shift every gate is open. The macros see clock edges only
+in the cycles that access them, so a memory compiler's views that charge power
+on every edge see far fewer. The requirements' IR assumption (each macro read
+every cycle) is kept for the drop analysis. ``make lp-handoff`` (and ``make
+handoff``) write the revision's views into ``build/handoff_lp``. Release 1.4
+lays it out again with the AVC repairs; its figures are in the table of
+Release 1.4.
+
+Release 1.4: the AVC repairs and revision B0
+--------------------------------------------
+
+Release 1.4 changes two results of the AVC programs, both towards H.264:
+
+* ``MEDIAN`` gives a neighbour that does not use the list a zero MV
+  (8.4.1.3.2). Before, a neighbour that used only the other list gave the MV
+  left in its stored unit's unused field, in AVC median prediction and spatial
+  direct alike.
+* Spatial direct takes the prediction of every direct PU of a macroblock from
+  the macroblock's neighbours A, B, C and D as they were before its first
+  partition was stored (8.4.1.2.2). Before, a direct 8x8 block took its own
+  8x8 neighbours.
+
+The first mend is in the RTL, so the 850 MHz block is laid out anew as
+revision B0 in the same outline, pins and pin order, and the grade and the
+low-power revision are laid out again. The second is in the programs, and the
+record convention does not change: B_Skip, B_Direct_16x16 and each direct 8x8
+block are still merge PUs. The HEVC program is faster with the same results,
+and the AVC temporal and AV1 programs are unchanged.
+
+Software loads the program image of release 1.4, which ``make handoff`` puts
+beside each layout's views (``mvp_programs.hex``, with the entry addresses in
+``mvp_programs.svh``): ``UC_HEVC`` 0, ``UC_AVC_SPATIAL`` 67,
+``UC_AVC_TEMPORAL`` 104 and ``UC_AV1`` 142.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Metal ECO layout
+     - Revision B0
+     - 1 GHz grade
      - Low-power revision
-   * - ``clk``, ``clk_lite``, external delays
-     - 850 MHz, 425 MHz; 470, 530, 600 and 1175 ps
-     - the same
-   * - cycles per PU (workload, mixed row)
-     - 29.93, 41.58
-     - the same
+   * - ``clk``, ``clk_lite``
+     - 850 MHz, 425 MHz
+     - 1 GHz, 500 MHz
+     - 850 MHz, 425 MHz
+   * - ``SCALE`` latency
+     - 5 + max(k, 1) cycles
+     - 6 + max(k, 1) cycles
+     - 5 + max(k, 1) cycles
+   * - cycles per PU, counted row
+     - 36.82
+     - 37.04
+     - 36.82
    * - power on the workload at TT
-     - 88.7 mW
-     - 48.2 mW (1.97 mW of it on the macros' clock pins)
-   * - macro clock edges on the workload
-     - every cycle on all 18 pins
-     - 4.75% of the free-running edges
+     - 89.3 mW
+     - 104.8 mW
+     - 48.9 mW (2.10 mW of it on the macros' clock pins)
    * - static IR drop, VDD / VSS
-     - 1.77% / 1.69%
-     - 1.33% / 1.35%
+     - 1.78% / 1.69%
+     - 2.08% / 1.99%
+     - 1.50% / 1.24%
+   * - mean clock arrival, ``clk`` at SS / FF
+     - 286.6 / 198.0 ps
+     - 285.4 / 193.5 ps
+     - 284.2 / 192.0 ps
    * - hold cells
-     - 2,171
-     - 1,506
+     - 1,728
+     - 1,951
+     - 3,276
 
-The macros see clock edges only in the cycles that access them, so a memory
-compiler's views that charge power on every edge now see far fewer. The
-requirements' IR assumption (each macro read every cycle) is kept for the
-drop analysis. ``make lp-handoff`` (and ``make handoff``) write the
-revision's views into ``build/handoff_lp``, with the same files as the metal
-ECO's. Release 1.3 is commit b7bcb33: its release run (r18) signed off all six
-layouts and built the three sets of views; the revision's SDCs assume mean
-clock arrivals of 304.2 ps on ``clk`` and 300.5 ps on ``clk_lite`` at SS,
-201.4 ps and 199.5 ps at FF.
+Release 1.4 is commit c0c3005: its release run (r19) signed off the three
+layouts, and ``make handoff`` built their views.
 
 Hand-off views
 --------------
 
-``make handoff`` writes them into ``build/handoff`` from the metal ECO layout:
+``make handoff`` writes them into ``build/handoff`` from revision B0's layout,
+and those of the grade and the low-power revision beside them:
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +456,10 @@ Hand-off views
      - pin order: name, direction, edge, layer and position
    * - ``mvp_top_scan_chains.txt``
      - chains, lengths and their scan ports
+   * - ``mvp_programs.hex``, ``mvp_programs.svh``
+     - the program image and its entry addresses
 
-The run records of the frozen design, the ECO, the spare base and the metal ECO are in
+The run records of every layout, from the frozen design to revision B0, are in
 ``runs/``.
 
 Open items

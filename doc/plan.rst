@@ -210,8 +210,10 @@ Throughput
 ----------
 
 The target is at most 40 cycles per PU, averaged over a CTU of small partitions
-with 8-candidate lists, at ``LANES`` = 8. The HEVC merge path of the workload
-needs about a dozen issuing words per PU. The longest dependent chain is the
+with 8-candidate lists, at ``LANES`` = 8. Every PU, merge or AMVP, is gathered
+into the same 8 lanes, so the workload counts a CTU row of 8x8 PUs with half of
+them AMVP, as an HEVC decoder sends them. A merge PU needs about a dozen
+issuing words. The longest dependent chain is the
 gather, scaling, prune, fill, select and send, at the latencies of
 ``interface.rst``, plus the ``STORE`` that the next PU's gather waits for, and
 the branches on the record type. The programs overlap the next PU's ``RECV``
@@ -788,32 +790,8 @@ the cone was the weight sum and not the count. ``m_axi_awready`` passed the
 trial with 70 ps and keeps its logic. SCALE's extra cycle raises the cycles per
 PU of the programs that chain several scalings (HEVC AMVP and AV1 by about 3);
 every program and every port keeps its results, and the bench of release 1.1
-passes unchanged.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bench run
-     - 850 MHz RTL
-     - 1 GHz grade
-   * - workload (HEVC merge row), cycles per PU
-     - 29.93
-     - 31.02
-   * - half AMVP row, cycles per PU
-     - 41.58
-     - 45.50
-   * - HEVC merge / AMVP
-     - 28.59 / 54.48
-     - 29.73 / 57.59
-   * - AVC spatial / temporal
-     - 56.82 / 59.11
-     - 57.06 / 59.67
-   * - AV1
-     - 63.73
-     - 67.52
-
-The figures are from the sign-off command's two-state bench; per-program
-figures count a run's cycles over its PUs.
+passes unchanged. The grade's cycles per PU are given with the others in
+``integration.rst`` (Throughput).
 
 Floorplan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
