@@ -200,3 +200,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,339 (the revision)
+   * - ``r19_release14``
+     - c0c3005
+     - release 1.4: revision B0, the 1 GHz grade and the low-power revision built and signed off, recorded
+     - 104,637 (B0), 101,279 (grade), 104,889 (revision)
+     - +47.4, +20.6 at 1000 ps, +38.7 (sign-off, SS)
+     - 0
+     - +9.2, +7.7, +8.9 (FF)
+     - 0
+     - 0
+     - 16,520, 16,237, 16,528

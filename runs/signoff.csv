@@ -22,6 +22,29 @@ mvp,setup_slack_ns,0.028508
 mvp,synth_cells,84812
 mvp,timed_endpoints,83242
 mvp,wire_length_um,1.34748e+06
+mvp_b0,bench_cycles_per_pu,36.82
+mvp_b0,bench_cycles_per_pu_av1,66.11
+mvp_b0,bench_cycles_per_pu_avc_spatial,56.96
+mvp_b0,bench_cycles_per_pu_avc_temporal,59.27
+mvp_b0,bench_cycles_per_pu_hevc_amvp,43.02
+mvp_b0,bench_cycles_per_pu_hevc_merge,26.33
+mvp_b0,bench_lanes,8
+mvp_b0,bench_merge_cycles_per_pu,27.16
+mvp_b0,cell_area_um2,16520
+mvp_b0,core_area_um2,46770.7
+mvp_b0,cycles_per_pu_at_8_lanes,36.82
+mvp_b0,die_area_um2,47728.9
+mvp_b0,excepted_endpoints,18
+mvp_b0,exceptions,8
+mvp_b0,hold_slack_ns,0.009174
+mvp_b0,max_delays_ns,2.4704
+mvp_b0,multicycles,3
+mvp_b0,period_ns,1.176
+mvp_b0,power_mw,89.3303
+mvp_b0,setup_slack_ns,0.047362
+mvp_b0,synth_cells,84222
+mvp_b0,timed_endpoints,83242
+mvp_b0,wire_length_um,1.33798e+06
 mvp_eco,bench_cycles_per_pu,29.93
 mvp_eco,bench_cycles_per_pu_av1,63.73
 mvp_eco,bench_cycles_per_pu_avc_spatial,56.82
@@ -45,52 +68,52 @@ mvp_eco,setup_slack_ns,0.028509
 mvp_eco,synth_cells,84184
 mvp_eco,timed_endpoints,83242
 mvp_eco,wire_length_um,1.34897e+06
-mvp_fast,bench_cycles_per_pu,31.02
-mvp_fast,bench_cycles_per_pu_av1,67.52
-mvp_fast,bench_cycles_per_pu_avc_spatial,57.06
-mvp_fast,bench_cycles_per_pu_avc_temporal,59.67
-mvp_fast,bench_cycles_per_pu_hevc_amvp,57.59
-mvp_fast,bench_cycles_per_pu_hevc_merge,29.73
+mvp_fast,bench_cycles_per_pu,37.04
+mvp_fast,bench_cycles_per_pu_av1,67.48
+mvp_fast,bench_cycles_per_pu_avc_spatial,57.4
+mvp_fast,bench_cycles_per_pu_avc_temporal,59.96
+mvp_fast,bench_cycles_per_pu_hevc_amvp,44.82
+mvp_fast,bench_cycles_per_pu_hevc_merge,27.69
 mvp_fast,bench_lanes,8
-mvp_fast,bench_mixed_cycles_per_pu,45.5
-mvp_fast,cell_area_um2,16285.9
+mvp_fast,bench_merge_cycles_per_pu,28.11
+mvp_fast,cell_area_um2,16236.8
 mvp_fast,core_area_um2,46770.7
-mvp_fast,cycles_per_pu_at_8_lanes,31.02
+mvp_fast,cycles_per_pu_at_8_lanes,37.04
 mvp_fast,die_area_um2,47728.9
 mvp_fast,excepted_endpoints,18
 mvp_fast,exceptions,8
-mvp_fast,hold_slack_ns,0.00888
+mvp_fast,hold_slack_ns,0.007713
 mvp_fast,max_delays_ns,2.4
 mvp_fast,multicycles,3
 mvp_fast,period_ns,1
-mvp_fast,power_mw,104.342
-mvp_fast,setup_slack_ns,0.044124
-mvp_fast,synth_cells,81371
+mvp_fast,power_mw,104.849
+mvp_fast,setup_slack_ns,0.020627
+mvp_fast,synth_cells,81059
 mvp_fast,timed_endpoints,83452
-mvp_fast,wire_length_um,1.38874e+06
-mvp_lp,bench_cycles_per_pu,29.93
-mvp_lp,bench_cycles_per_pu_av1,63.73
-mvp_lp,bench_cycles_per_pu_avc_spatial,56.82
-mvp_lp,bench_cycles_per_pu_avc_temporal,59.11
-mvp_lp,bench_cycles_per_pu_hevc_amvp,54.48
-mvp_lp,bench_cycles_per_pu_hevc_merge,28.59
+mvp_fast,wire_length_um,1.36115e+06
+mvp_lp,bench_cycles_per_pu,36.82
+mvp_lp,bench_cycles_per_pu_av1,66.11
+mvp_lp,bench_cycles_per_pu_avc_spatial,56.96
+mvp_lp,bench_cycles_per_pu_avc_temporal,59.27
+mvp_lp,bench_cycles_per_pu_hevc_amvp,43.02
+mvp_lp,bench_cycles_per_pu_hevc_merge,26.33
 mvp_lp,bench_lanes,8
-mvp_lp,bench_mixed_cycles_per_pu,41.58
-mvp_lp,cell_area_um2,16339
+mvp_lp,bench_merge_cycles_per_pu,27.16
+mvp_lp,cell_area_um2,16527.9
 mvp_lp,core_area_um2,46770.7
-mvp_lp,cycles_per_pu_at_8_lanes,29.93
+mvp_lp,cycles_per_pu_at_8_lanes,36.82
 mvp_lp,die_area_um2,47728.9
 mvp_lp,excepted_endpoints,18
 mvp_lp,exceptions,8
-mvp_lp,hold_slack_ns,0.00834
+mvp_lp,hold_slack_ns,0.008895
 mvp_lp,max_delays_ns,2.4704
 mvp_lp,multicycles,3
 mvp_lp,period_ns,1.176
-mvp_lp,power_mw,48.232
-mvp_lp,setup_slack_ns,0.020438
-mvp_lp,synth_cells,82221
+mvp_lp,power_mw,48.8991
+mvp_lp,setup_slack_ns,0.038697
+mvp_lp,synth_cells,82584
 mvp_lp,timed_endpoints,83304
-mvp_lp,wire_length_um,1.41691e+06
+mvp_lp,wire_length_um,1.39541e+06
 mvp_metal,bench_cycles_per_pu,29.93
 mvp_metal,bench_cycles_per_pu_av1,63.73
 mvp_metal,bench_cycles_per_pu_avc_spatial,56.82
