@@ -93,7 +93,8 @@ All figures are from run r19.
 Closed: release 1.4, the three delivered layouts signed off in one recorded
 release run from a clean checkout of c0c3005 (r19), with the project's own
 checks passing on each. `signoff lock` passes, and `signoff/pending` is empty.
-@CI_LINE@
+CI (`bash .ci/run`) on a clean clone of a4f0c04, which records the release
+run: 44 passed, 0 failed, in 9.9 minutes.
 
 Open: nothing that a limit or the pending list holds. The weaknesses below
 stay listed.
