@@ -437,7 +437,7 @@ Clock gates of the low-power revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The low-power revision ``mvp_lp`` (release 1.3, patches in ``lp/``) has the
-ports, the cycle-by-cycle behaviour and the results of the metal ECO build. It
+ports, the cycle-by-cycle behaviour and the results of revision B0. It
 saves power by not clocking what would not change. Every macro clock pin and
 every large register group that loads only under an enable sits behind a clock
 gate (``mvp_clock_gate``, an ICGx1 cell), and a microcode read opens only the

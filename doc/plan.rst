@@ -542,8 +542,8 @@ Spare cells and the metal-only ECO
 ----------------------------------
 
 Release 1.1 adds two layouts on top of the range-check ECO. The spare base
-puts a pool of spare gates into the ECO's routed database, and this is the
-layout that would be taped out. The metal ECO then implements HEVC's same-CU
+puts a pool of spare gates into the ECO's routed database, and this was
+release 1.1's tape-out layout. The metal ECO then implements HEVC's same-CU
 partner rules (``interface.rst``, Same-CU partner rules) on those spares,
 changing only wires and vias on M1 to M7.
 
@@ -643,9 +643,9 @@ The 1 GHz speed grade
 
 The 1 GHz grade ``mvp_fast`` takes the slot of the 850 MHz design in an SoC
 whose cores run at 1 GHz: the same outline, ports, pin placement and pin order,
-the same 16 SRAMs and eight lanes, and the function of release 1.1 with the
-range check and the partner rules in its RTL. It is a level of its own
-(``signoff/mvp_fast.toml``), and the four 850 MHz layouts stay as they are.
+the same 16 SRAMs and eight lanes, and the function of revision B0, with which
+it is laid out again. It is a level of its own (``signoff/mvp_fast.toml``), and
+the delivered 850 MHz block is revision B0.
 
 .. list-table::
    :header-rows: 1
