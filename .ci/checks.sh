@@ -78,6 +78,11 @@ check bench-zorder-bad make bench-zorder-bad
 # the AVC cases failing on the metal ECO's RTL and programs
 check bench-metal make b0-bench-metal
 
+# the short core resets failing without the reset-window patches of the assertions
+check reset-bad make b0-reset-bad
+check fast-reset-bad make fast-reset-bad
+check lp-reset-bad make lp-reset-bad
+
 # the 1 GHz grade: its copy's design file and bench in the sign-off command, its flow
 # through global placement and the early sign-off check on its placed DEF (both in the
 # background), its bench in the four-state simulator, the placed netlist against its RTL,

@@ -102,6 +102,24 @@ b0-bench-metal:
 	done
 	@echo "b0-bench-metal: the AVC cases fail on the metal ECO's RTL and programs, as expected"
 
+# The core reset run without a reset-window patch must fail on the assertion that the patch
+# corrects: $(call reset_bad,folder,patches,assertion)
+define reset_bad
+	@$(MAKE) --no-print-directory eco-src ECO_DIR=$(1) ECO_PATCHES="$(2)" > /dev/null
+	@if BENCH_RUNS=core_reset bash tools/bench_four_state.sh $(1)/design.json $(1)/bench > $(1)/result.txt 2>&1; then \
+	    cat $(1)/result.txt; echo "$@: the core reset run passed without the patch for $(3)"; exit 1; \
+	fi
+	@grep -E '^bench-4state' $(1)/result.txt
+	@grep -q 'Scope: .*\.$(3)$$' $(1)/bench/core_reset*.log || \
+	    { echo "$@: the core reset run did not fail on $(3)"; exit 1; }
+	@echo "$@: the core reset run fails on $(3) without its patch, as expected"
+endef
+
+B0_RESET_BAD_DIR := $(B0_DIR)/reset-bad
+.PHONY: b0-reset-bad
+b0-reset-bad:
+	$(call reset_bad,$(B0_RESET_BAD_DIR),$(filter-out b0/15_reset_window.patch,$(B0_PATCHES)),a_four_cycles)
+
 # Placed design against the floorplan and scan targets
 b0-check-floorplan: b0-src
 	@$(MAKE) --no-print-directory check-floorplan $(B0_FLOW)
@@ -118,7 +136,7 @@ b0-checks: b0 b0-netlist
 	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(B0_CHECKS_DIR) SCAN_NETLIST=$(B0_FINAL_DIR)/6_final.v \
 	    SCAN_CHAINS=$(B0_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(B0_FINAL_DIR)/6_final.v RESET_RTL=$(B0_SRC)/rtl \
 	    DESIGN=$(B0_DIR)/design.json || status=1; \
-	$(MAKE) b0-bench-metal b0-utilization || status=1; \
+	$(MAKE) b0-bench-metal b0-reset-bad b0-utilization || status=1; \
 	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(B0_FINAL_DIR) REPORTS_DIR=$(B0_DIR)/reports \
 	    CHECKS_DIR=$(B0_CHECKS_DIR) || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(B0_FINAL_DIR)/6_final.odb CHECKS_DIR=$(B0_CHECKS_DIR) || status=1; \

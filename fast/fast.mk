@@ -210,7 +210,7 @@ fast-checks: fast fast-netlist
 	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(FAST_CHECKS_DIR) \
 	    SCAN_NETLIST=$(FAST_FINAL_DIR)/6_final.v SCAN_CHAINS=$(FAST_FLOW_DIR)/scan_chains.txt \
 	    SLVT_NETLIST=$(FAST_FINAL_DIR)/6_final.v RESET_RTL=$(FAST_SRC)/rtl DESIGN=$(FAST_DIR)/design.json || status=1; \
-	$(MAKE) fast-utilization fast-power-up-bad || status=1; \
+	$(MAKE) fast-utilization fast-power-up-bad fast-reset-bad || status=1; \
 	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(FAST_FINAL_DIR) REPORTS_DIR=$(FAST_REPORTS_DIR) \
 	    CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(FAST_FINAL_DIR)/6_final.odb CHECKS_DIR=$(FAST_CHECKS_DIR) LAYOUT="$(FAST_LAYOUT)" || status=1; \
@@ -233,6 +233,13 @@ fast-power-up-bad:
 	@grep -E '^power-up FAIL:' $(FAST_POWER_UP_BAD_DIR)/result.txt
 	@grep -q '^power-up FAIL seed .*a_hold_zero' $(FAST_POWER_UP_BAD_DIR)/result.txt && \
 	    echo "fast-power-up-bad: failed on a_hold_zero, as expected"
+
+# The core reset run without the gather's and then without the scaling unit's reset-window patch
+FAST_RESET_BAD_DIR := $(FAST_DIR)/reset-bad
+.PHONY: fast-reset-bad
+fast-reset-bad:
+	$(call reset_bad,$(FAST_RESET_BAD_DIR)/gather,$(filter-out b0/15_reset_window.patch,$(FAST_PATCHES)),a_four_cycles)
+	$(call reset_bad,$(FAST_RESET_BAD_DIR)/scale,$(filter-out fast/40_reset_window.patch,$(FAST_PATCHES)),a_six_stages)
 
 # The path-group report fails on a named path that matches no pin.
 .PHONY: path-groups-bad

@@ -172,11 +172,17 @@ lp-checks: lp lp-netlist
 	$(MAKE) -k scan-flush slvt reset-x bench-4state power-up CHECKS_DIR=$(LP_CHECKS_DIR) SCAN_NETLIST=$(LP_FINAL_DIR)/6_final.v \
 	    SCAN_CHAINS=$(LP_FLOW_DIR)/scan_chains.txt SLVT_NETLIST=$(LP_FINAL_DIR)/6_final.v RESET_RTL=$(LP_SRC)/rtl \
 	    DESIGN=$(LP_DIR)/design.json || status=1; \
-	$(MAKE) lp-utilization lp-macro-gates || status=1; \
+	$(MAKE) lp-utilization lp-macro-gates lp-reset-bad || status=1; \
 	$(MAKE) -k worst-paths hold-cells FLOW_DIR=$(LP_FINAL_DIR) REPORTS_DIR=$(LP_REPORTS_DIR) \
 	    CHECKS_DIR=$(LP_CHECKS_DIR) LAYOUT="$(LP_LAYOUT)" || status=1; \
 	$(MAKE) clock-checks CLOCK_DB=$(LP_FINAL_DIR)/6_final.odb CHECKS_DIR=$(LP_CHECKS_DIR) LAYOUT="$(LP_LAYOUT)" || status=1; \
 	exit $$status
+
+# The core reset run without the gather's reset-window patch
+LP_RESET_BAD_DIR := $(LP_DIR)/reset-bad
+.PHONY: lp-reset-bad
+lp-reset-bad:
+	$(call reset_bad,$(LP_RESET_BAD_DIR),$(filter-out b0/15_reset_window.patch,$(LP_PATCHES)),a_four_cycles)
 
 # Hand-off views of the revision, beside those of revision B0 and the grade
 LP_HANDOFF_DIR ?= build/handoff_lp
