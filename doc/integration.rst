@@ -425,7 +425,9 @@ beside each layout's views (``mvp_programs.hex``, with the entry addresses in
      - 3,276
 
 Release 1.4 is commit c0c3005: its release run (r19) signed off the three
-layouts, and ``make handoff`` built their views.
+layouts, and ``make handoff`` built their views. Release 1.5 (commit 666ee8f,
+run r20) corrects two assertions of the RTL and signed off the same layouts
+again, whose DEFs and netlists are unchanged.
 
 Hand-off views
 --------------

@@ -210,3 +210,13 @@ each run stands beside this table.
      - 0
      - 0
      - 16,520, 16,237, 16,528
+   * - ``r20_release15``
+     - 666ee8f
+     - release 1.5: the assertions across a short core reset; the three layouts rebuilt unchanged and signed off, recorded
+     - 104,637 (B0), 101,279 (grade), 104,889 (revision)
+     - +47.4, +20.6 at 1000 ps, +38.7 (sign-off, SS)
+     - 0
+     - +9.2, +7.7, +8.9 (FF)
+     - 0
+     - 0
+     - 16,520, 16,237, 16,528

@@ -14,15 +14,32 @@ same slot. Release 1.4 mends two faults of the AVC prediction and counts the
 throughput target on a row with half of its PUs AMVP. The mends change the
 logic, so the 850 MHz block is laid out anew as revision B0 (`mvp_b0`), and the
 grade and the low-power revision are laid out again with them. These three
-layouts are what is delivered.
+layouts are what is delivered. Release 1.5 corrects two assertions that failed
+after a core reset of the shortest allowed width; the netlists and layouts are
+those of release 1.4.
 
 ![Revision B0: cells coloured by unit, the spare pool in white, the median unit in green](runs/r19_b0_units.png)
 
-**Release 1.4 is commit c0c3005.** One `make signoff` from a clean checkout
-with an empty build folder (run r19, 2 hours 1 minute) built the three layouts and
-gave SIGNOFF PASS for each, revision B0 first (`signoff/mvp_b0.toml`,
+**Release 1.5 is commit 666ee8f.** One `make signoff` from a clean checkout
+with an empty build folder (run r20, 1 hour 59 minutes) built the three layouts
+and gave SIGNOFF PASS for each, revision B0 first (`signoff/mvp_b0.toml`,
 `signoff/mvp_fast.toml`, `signoff/mvp_lp.toml`), with the project's own checks
-passing on each. The mends:
+passing on each. Synthesis gave release 1.4's netlists bit for bit, so the
+final DEFs are those of run r19, and each final netlist is equivalent to its
+changed RTL. The correction:
+
+- The gather's `a_four_cycles` and the grade's `a_six_stages` were off only
+  while `rst` was high, so after a core reset of four or five cycles their
+  look-back still reached an issue that the reset had dropped, and they
+  failed. They now expect the write-back only when no reset cycle lies in the
+  look-back window (`b0/15_reset_window.patch`, `fast/40_reset_window.patch`).
+  The core reset run cuts a stream of `GATHER`s and `SCALE`s with 61 resets of
+  four and five cycles (`b0/40_reset_bench.patch`) and fails on each
+  configuration without the patches (`make b0-reset-bad`, `fast-reset-bad`,
+  `lp-reset-bad`).
+
+Release 1.4 (commit c0c3005, run r19) made the mends that the three layouts
+carry:
 
 - `MEDIAN` took the MV of a neighbour that does not use the list from the
   stored unit's unused field; H.264 8.4.1.3.2 gives such a neighbour a zero MV.
@@ -46,17 +63,18 @@ after it (`make b0-bench-metal` on the metal ECO's sources, `make
 fast-power-up-bad` with the old assertions).
 
 Earlier releases stay at their commits: release 1.0 is a181d93, 1.1 dc2e26e,
-1.2 d00540a and 1.3 b7bcb33, each signed off in a recorded release run (r08,
-r10, r14, r18). The ECO, spare-base and metal-ECO stages and their
+1.2 d00540a, 1.3 b7bcb33 and 1.4 c0c3005, each signed off in a recorded release
+run (r08, r10, r14, r18, r19). The ECO, spare-base and metal-ECO stages and their
 configurations stay in the tree outside the build and CI; `make signoff` at
 commit b15d652 runs them beside the grade and the low-power revision of
 release 1.3.
 
 ## Targets and results
 
-Figures name the run (records in `runs/`) that made them; run r19 is commit
-c0c3005, the release run of release 1.4, and the figures of earlier layouts
-are in their records (r06 to r18). Revision B0 is the RTL of commit 8dbe52b
+Figures name the run (records in `runs/`) that made them; run r20 is commit
+666ee8f, the release run of release 1.5, which gave every figure of r19
+(release 1.4, commit c0c3005) again, and the figures of earlier layouts are in
+their records (r06 to r18). Revision B0 is the RTL of commit 8dbe52b
 with the patches of `eco/`, `eco/metal/` and `b0/` on a layout of its own in
 the frozen outline. The 1 GHz grade adds the patches of `fast/` and is judged
 against its own limits at 1000 ps (`signoff/mvp_fast.limits.toml`). The
@@ -86,15 +104,13 @@ low-power revision adds those of `lp/` and is judged against the limits of
 | Equivalence | layout netlist equal to its RTL | final netlist EQUIVALENT to B0's RTL | final netlist EQUIVALENT to the grade's RTL | final netlist EQUIVALENT to the revision's RTL |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded | SIGNOFF PASS, recorded | SIGNOFF PASS, recorded |
 
-All figures are from run r19.
+All figures are from run r20 and equal to those of r19.
 
 ## Closed and open
 
-Closed: release 1.4, the three delivered layouts signed off in one recorded
-release run from a clean checkout of c0c3005 (r19), with the project's own
+Closed: release 1.5, the three delivered layouts signed off in one recorded
+release run from a clean checkout of 666ee8f (r20), with the project's own
 checks passing on each. `signoff lock` passes, and `signoff/pending` is empty.
-CI (`bash .ci/run`) on a clean clone of a4f0c04, which records the release
-run: 44 passed, 0 failed, in 9.9 minutes.
 
 Open: nothing that a limit or the pending list holds. The weaknesses below
 stay listed.
@@ -127,10 +143,10 @@ Weaknesses, listed rather than missed:
   resets are held, and on at their release. From a random start state several
   assertions with a `disable iff` on the reset see a random 0 at edges 1 and 2,
   before the reset reaches their registers.
-- A lone core reset of four cycles that lands while a `GATHER` or `SCALE` is in
-  flight can trip the gather's `a_four_cycles` (and the grade's `a_six_stages`
-  with five), whose look-back window straddles the reset, in unit-level
-  simulation. The ports behave as specified.
+- The bench's case verdicts do not see the design's assertions. A run in which
+  an assertion fails still prints PASS for its cases and fails on the
+  simulator's exit status alone (as the short core resets do without their
+  patches, r20).
 - A `CTRL.run` = 1 write while the sequencer is still stopping starts nothing,
   although CTRL reads 1. The specification states this.
 - The sign-off command adds `[power] macro_mw` on top of each macro's Liberty
@@ -191,10 +207,11 @@ Weaknesses, listed rather than missed:
 The RTL is frozen at commit 8dbe52b (`rtl/`, unchanged since); the outline
 follows from it and is fixed in `flow/settings.tcl`. Every later change is a
 patch applied to a copy: `eco/` (the range check), `eco/metal/` (the partner
-rules), `b0/` (the AVC repairs, the faster HEVC program and the bench), and
-then `fast/` or `lp/` for the two variants. `make` still builds the frozen
-layout (`make gds`), whose outline, ports, pins and pin order the three
-delivered layouts keep (the `[frozen]` table of each configuration).
+rules), `b0/` (the AVC repairs, the gather's assertion across a core reset,
+the faster HEVC program and the bench), and then `fast/` or `lp/` for the two
+variants. `make` still builds the frozen layout (`make gds`), whose outline,
+ports, pins and pin order the three delivered layouts keep (the `[frozen]`
+table of each configuration).
 
 Revision B0 (`b0/b0.mk`) runs the 850 MHz stages of `flow/flow.mk` on its copy
 (`make b0-src`, in `build/b0/src`) into `build/b0/flow`, and the spare pool of
@@ -283,9 +300,10 @@ runs its copy and program image check, the lock, design, bench, coverage and
 mutants checks of `signoff`, the flow through global placement, the
 floorplan and scan checks, the equivalence proof of the placed netlist, the
 scan flush, SLVT share, four-state reset, starting utilization and four-state
-bench, the early sign-off check on the placed DEF, and the AVC cases failing
-on the metal ECO's sources; the floorplan, scan, SLVT, reset and bench checks
-each have a bad input that they must fail on (the bench's on two broken
+bench, the early sign-off check on the placed DEF, the AVC cases failing on
+the metal ECO's sources, and the short core resets failing on each
+configuration without the patches of its assertions; the floorplan, scan,
+SLVT, reset and bench checks each have a bad input that they must fail on (the bench's on two broken
 copies of the frozen RTL). For the 1 GHz grade it adds the lock, design and
 bench checks of `signoff`, the four-state bench, the flow through global
 placement with the equivalence proof and the early sign-off check, the
