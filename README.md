@@ -111,6 +111,8 @@ All figures are from run r20 and equal to those of r19.
 Closed: release 1.5, the three delivered layouts signed off in one recorded
 release run from a clean checkout of 666ee8f (r20), with the project's own
 checks passing on each. `signoff lock` passes, and `signoff/pending` is empty.
+CI (`bash .ci/run`) on a clean clone of e7e630f, which records the release
+run: 47 passed, 0 failed, in 10.9 minutes.
 
 Open: nothing that a limit or the pending list holds. The weaknesses below
 stay listed.
